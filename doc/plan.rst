@@ -6,8 +6,8 @@ transcoder. One instance serves sixteen 2160p60 channels, which is
 480 x 270 blocks x 60 frames x 16 channels, or 124.4 M blocks per second. At
 1.125 GHz that is one block every 9.04 core cycles. We process one block every
 8 cycles (140.6 M blocks per second, 13% above the need). What the ports and
-registers show is specified in the interface document (Novaculite-MVR
-interface); this plan covers how the block is built.
+registers show is specified in the Novaculite-MVR interface, and this plan
+says how the block is built.
 
 The block is hardened flat, as one sign-off level ``mvr`` with top module
 ``mvr``.
@@ -80,6 +80,30 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 ``mvr_sram_256x128``, ``mvr_sram_256x32``, ``mvr_clock_gate``, ``mvr_sync`` and
 ``mvr_reset_sync``. Shared types are in the package ``mvr_pkg``.
 
+Throughput and the lane count
+-----------------------------
+
+The SAD array computes LANES absolute differences for each candidate in a
+cycle, so the 64 samples of a block take 64/LANES cycles. We set LANES = 8,
+which gives the 8-cycle block slot. The window banks set this figure, not the
+area.
+
+A 10x10 search region at an arbitrary position covers up to 4x4 tiles. For
+example, a region that starts at sample 3 of a tile spans samples 3 to 12,
+which lie in four tiles, and the same holds for its rows. Tile (tc, tr) is
+stored in bank (tc mod 2) + 2 (tr mod 2), so the 16 tiles fall four into each
+bank, and a reference needs four read cycles for a block. A column brings 16
+luma beats of each reference for its eight blocks, and a beat writes all four
+banks of its reference in one cycle, which makes two write cycles of each
+reference per block. Six cycles of each reference per block fit in the eight
+of the slot, and reading one reference while the other is written gives each
+reference four cycles of each kind. With LANES = 16 the slot would be four
+cycles long, and the reads alone would fill it.
+
+The cell count at LANES = 8 comes from the first synthesis. If it is off the
+estimate of about 50,000 cells, the planned size in the documents is
+corrected, and no logic is added or removed to meet the estimate.
+
 Block slot and schedule
 -----------------------
 
@@ -110,6 +134,157 @@ tile into each bank of its reference at once, and a column brings 16 beats of
 each reference over eight blocks, so two of the four write cycles of each
 reference in a slot are needed. A field beat is 16 writes, two a block on
 average, against six free cycles a slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 44
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Holds
+   * - ``u_ref0_bank[0..3]``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - Forward luma window, one bank each. A word is one 4x4 tile of 8-bit
+       samples
+   * - ``u_ref1_bank[0..3]``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - Backward luma window, one bank each
+   * - ``u_field0``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - Window of the first intermediate vector field, read by hop 1. A word is
+       one block's stored vector
+   * - ``u_field1``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - Window of the second intermediate vector field, read by hop 2
+
+The four banks of a reference hold its 128 x 128 window exactly. A bank has
+256 words, one for each of 16 bands of 8 rows in each of 16 column slots, and
+a word is a 4x4 tile, so the four banks hold 16,384 samples. A field macro has
+one word for each block of the window, 16 block rows by 16 slots. The ten
+macros take 11,938 um2.
+
+The macros come with a typical-only Liberty model, which gives a read 218 ps
+after the clock edge and 50 ps of setup and hold. Sign-off derates instances
+that have only a typical view by 10%, so we budget 240 ps for a read and
+55 ps for setup and hold at every corner. Figures that rest on these models
+are estimates until real SRAMs replace the abstracts.
+
+Hold into the macros is short at FF. A flop next to a macro presents new data
+about 35 ps after the clock edge, against 55 ps of hold, so each macro input
+needs one or two delay cells. There are 1,188 inputs (138 on each luma macro
+and 42 on each field macro), which makes about 1,200 to 2,400 hold buffers.
+They are counted in the cell budget and placed in the macro channels. The
+clock tree may bring the macros' clock pins slightly ahead of the flops that
+drive them, which saves some of these buffers at the cost of the same time in
+setup into the macros.
+
+With chip enable low, a macro's read data is unknown in the next cycle. Every
+consumer takes read data only in the cycle after a read, or masks it, so no
+unknown value reaches the SAD sums or the accumulators in a four-state
+simulation.
+
+The kit's simulation models OR the write data into the old word instead of
+replacing it. A reused slot would then read old OR new data, which hides
+stale-data faults and makes netlist simulations disagree with the RTL. The
+project's simulations use a correct model of both macros, in which a write
+replaces the word.
+
+Window cache and the column ring
+--------------------------------
+
+Both streams come in stripe-column order. A stripe is eight block rows (64
+sample rows), and within a stripe the blocks come column by column, top to
+bottom. Column (s, c) is one block column of one stripe, with the linear index
+k = s W + c. In a 2160p picture (W = 480), column (1, 3) has index 483, and
+its packet is the 484th of the picture.
+
+The window of a stripe is 128 rows high, the stripe's 64 rows with 32 above
+and 32 below, and the cache holds 16 columns of it in a ring of slots. Column k
+goes to slot k mod 16. A block in column bx reads only columns bx - 4 to
+bx + 4 of its own stripe, cut to the picture, so a vector can reach 32 samples
+in every direction before the window clamps it.
+
+The intake admits a block once the columns up to bx + 4 are complete, luma
+and both fields. A column j is released, and its slot can take a new column,
+when the head descriptor in the intake lies at index j + 5 or later (or in a
+later picture) and no admitted block that is still reading tiles lies before
+that. The head needs at most nine columns, and the other seven slots are
+look-ahead for the window stream. Seven columns are 56 blocks, or 448 cycles,
+which covers the DMA's fetch latency and short gaps in the stream without
+stopping the search.
+
+The release must count the queued head and not only the admitted blocks.
+Suppose the output queue runs out of credits with blocks 4 to 7 of column 20
+still queued. Blocks 0 to 3 have finished, so no admitted block reads column
+16 any more, but blocks 4 to 7 still need it. Released against the admitted
+blocks alone, its slot would be overwritten by column 32, and blocks 4 to 7
+would find column 16 gone and leave unrefined.
+
+Each packet carries its column in ``pix_tuser``, and the fill compares it with
+the column that it expects next. A malformed packet is dropped up to its
+``pix_tlast``, and a packet for a later column is loaded with the skipped
+columns marked missing. A lost packet therefore costs only its own column.
+For example, if the packet of column 100 is lost, the fill loads column 101
+when it comes, column 100 stays missing, and the blocks of columns 96 to 104,
+which need it, leave unrefined with STATUS.ORDER_ERR set, 72 blocks at most.
+After a core reset the fill takes the first packet as the expected column,
+whatever it is, so a reset in mid-picture also costs only the columns that
+were in flight. The interface specification gives the outcome of every case
+(section Window stream rules). Dropping every packet that is not the expected
+column would not do, because one lost packet, or a core reset in mid-picture,
+would make every later packet unexpected and hang the block for good.
+
+Column tags and descriptors carry a two-bit picture number, which the fill
+and the intake each count from zero after a core reset. Without it a column is
+named by stripe and column alone, and the first blocks of a picture are
+mistaken for late ones. While the fill is still loading the last columns of
+picture p, the head of picture p + 1 asks for column (0, 0), which lies behind
+the fill by index, and the block would leave unrefined. With the number, the
+intake sees that its picture is ahead of the fill and waits. Two bits are
+enough because the columns in play belong to at most three pictures: those of
+the blocks still reading, the head's, and the fill's, which is at most one
+picture ahead of the head.
+
+A hop whose displaced block leaves the window is clamped to the window's edge
+block and flagged. A search sample outside the window takes the nearest sample
+inside it, one sample at a time, as reference padding does. Clamping each
+region as a whole would break the bilateral pair. Take a block at x = 0 with
+vectors of +20 and -20 samples. Its backward region lies wholly left of the
+picture, and moving it right by 21 samples would compare the forward sample
+at +d with a backward sample that is not at -d. With per-sample clamping every
+backward sample reads column 0, and candidate d still compares +d with -d.
+
+Per-picture registers
+---------------------
+
+The picture size, the hop limit and the factor table change from picture to
+picture, because the one instance serves sixteen channels whose pictures come
+in turn. They cannot simply be rewritten at a picture boundary, since there is
+no single cycle at which the whole block moves from one picture to the next.
+The window stream runs ahead of the descriptors, so the fill loads the first
+columns of picture p + 1, and needs its width to check and place them, while
+the intake still admits the last blocks of picture p and the scaler still
+looks up the factors of p.
+
+We therefore keep two register sets. Firmware writes the write set and
+commits it, and the fill and the intake each take the next committed set at
+their own start of a picture. For example, when a 2160p picture of one channel
+(W = 480) is followed by a 1080p picture of another (W = 240), the fill takes
+the second set at column (0, 0) of the 1080p picture and places its columns by
+W = 240, while the intake and the scaler still work on 2160p blocks with the
+first set. Every block carries its set in ``mvr_block_t``, so the scaler reads
+the right table. A set is written again only after both units have moved to a
+later picture and no block of its picture still needs it. Until then
+CTRL.COMMIT reads 1 and writes to the set are refused, as the interface
+specification states (section Register sets).
 
 Unit interfaces
 ---------------
@@ -229,9 +404,40 @@ Chain unit timing
 A hop goes from the accumulator through the address logic (displaced block,
 clamp, band and slot) to the field macro's address pins, and from its read
 data through the 16-bit add, saturation and bypass select back to the
-accumulator. That is two cycles, against the limit of five. The loop carries
-no timing exception of any kind. Hop latency is fixed, and bypassed hops take
-the same cycles, so blocks leave in the order they arrived.
+accumulator. That is two cycles, against the limit of five. Two is the least
+that a synchronous SRAM allows, because the macro takes the address at one
+edge and the accumulator takes the sum at the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 62 28
+
+   * - Cycle
+     - Path
+     - Budget at SS
+   * - 1
+     - Accumulator clock-to-output, displaced block (two adds), clamp to the
+       window, band and slot, into the field macro's address pins
+     - 889 - 30 - 55 = 804 ps
+   * - 2
+     - Field macro read, 16-bit add, saturation, bypass select, into the
+       accumulator
+     - 889 - 30 - 240 = 619 ps
+
+Each budget is the period less the 30 ps setup uncertainty and the macro's
+derated setup or read time, and 5% OCV comes off the logic within it. Cycle 2
+is the loop that sets the clock. Each hop's saturated sum steers the next
+read, so the add, saturation and select must close in one cycle after the
+read. The loop carries no timing exception of any kind.
+
+The three cycles left under the limit are a reserve. A register on the read
+data, or on the address ahead of the macro, adds a cycle to every hop and
+eases one of the two paths. It costs no throughput, because the hop stages
+interleave the chains of successive blocks. The add, saturation and select
+cannot be split that way.
+
+Hop latency is fixed, and bypassed hops take the same cycles, so blocks leave
+in the order they arrived.
 
 Clocks, resets and modes
 ------------------------
@@ -270,3 +476,180 @@ shift.
 The crossings are the APB request and acknowledge toggles (two-flop
 synchronizers, with address, data and result held stable behind them) and the
 two resets. Each is bounded by ``set_max_delay`` of one core period.
+
+An asynchronous assertion must never reach flops of the other domain
+directly. They would sample its edge as data in the middle of a running cycle,
+and a handshake left half reset could carry a false APB write into a live
+register. The two plain flops on the way in are counted in the minimum reset
+length below.
+
+Derived sizes and margins
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Figure
+     - Value
+     - From
+   * - Blocks per second needed
+     - 124.4 M
+     - 480 x 270 blocks x 60 frames x 16 channels
+   * - Cycles per block available
+     - 9.04
+     - 1.125 GHz / 124.4 M
+   * - Cycles per block used
+     - 8
+     - 64 / LANES
+   * - Throughput margin
+     - 13%
+     - 140.6 M / 124.4 M blocks per second
+   * - Luma bank cycles per reference and slot
+     - 4 reads, 2 of 4 writes
+     - 16 tiles per region, 16 beats per column of 8 blocks
+   * - Luma bank data per reference and slot
+     - 2,048 bits read, 1,024 written
+     - 4 reads of 4 x 128 bits, 2 beats of 512 bits
+   * - Field macro cycles per slot
+     - 2 reads, 2 of 6 writes
+     - 2 hops on each field per block, 16 entries per column
+   * - Window stream load
+     - 53% of cycles
+     - 34 beats per column of 64 cycles
+   * - Window stream rate, sixteen 2160p60 channels
+     - 34.1 GB/s
+     - 16,320 columns x 34 beats x 64 bytes x 960 pictures
+   * - Ring look-ahead
+     - 7 columns, 448 cycles
+     - 16 slots less the 9 columns a block reads
+   * - Hop
+     - 2 of 5 cycles
+     - Chain unit timing
+
+The last stripe of a 2160p picture is 48 rows high, with six blocks in a
+column, so a column lasts 48 cycles. The window stream then runs at 71%, and
+each reference needs 2.67 of its four write cycles in a slot. Both still fit,
+and the intake still admits a block every 8 cycles. The 13% margin is what
+absorbs pauses in either stream and back-pressure on the vector output.
+
+Port budgets count from the mean clock arrival at the registers, because the
+decoder and encoder neighbours share our insertion cap and see the same mean.
+The clock insertion delay therefore cancels, and what is left for the path
+inside the block is the period less the outside delay and the 30 ps setup
+uncertainty. OCV then takes 5% of that path and of the port register's clock
+tree, which we count at the full 350 ps, so the last column below is (left
+inside - 17.5 ps) / 1.05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Outside
+     - Left inside
+     - After 5% OCV
+   * - Descriptors, in and out
+     - 355 ps
+     - 504 ps
+     - 463 ps
+   * - Window stream, in and out
+     - 480 ps
+     - 379 ps
+     - 344 ps
+   * - Vectors, in and out
+     - 400 ps
+     - 459 ps
+     - 420 ps
+   * - APB, in and out
+     - 2.5 ns of 5 ns
+     - 2,470 ps
+     - 2,336 ps
+
+Every input but ``vec_tready`` is taken into a flop next to its pin, and every
+output comes from one, so that port timing does not depend on where the logic
+behind the port is placed. ``vec_tready`` drives the load enable of the output
+register directly, because a registered ready would repeat or drop a beat. That
+register sits at the east pins, and its 420 ps cover the fan-out to about 130
+enables.
+
+Both resets must stay low for at least 20 ns while both clocks run. The
+longest case is a core reset reaching the APB front end. It passes through two
+plain flops on ``pclk``. The first edge after the assertion may miss it, or
+leave the first flop metastable and resolve to the old value, so the second
+flop holds the reset after at most three ``pclk`` edges. The front end's flops
+take it synchronously and are cleared at the fourth edge, 20 ns after the
+assertion. If ``rst_n`` rose earlier, the core could leave reset while the far
+end of the APB handshake still held its old toggle, and the core would replay
+the last access. A ``presetn`` reaches the core end of the handshake in at most
+four ``clk`` cycles (3.6 ns), well inside the same 20 ns.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as tall, at 54% starting utilization. Its
+size follows from the cell area of the first synthesis and the 11,938 um2 of
+macros, and RTL freeze fixes the outline.
+
+The eight luma macros stand upright, in R0 or MY, and are never turned by 90
+degrees. ASAP7 is a FinFET process whose fins and gates run in one fixed
+direction, so a turned SRAM could not be manufactured once real SRAMs replace
+the abstracts. A fakeram macro has all its signal pins on one edge, on M4 (the
+west edge in R0). We set the eight out as four facing pairs in one row, about
+84 um tall, near the west edge. In each pair one macro stands in MY and the
+other in R0, with their pin edges facing a vertical channel between them. The
+channel holds the tile registers of the pair's banks, their write registers
+and the hold buffers.
+
+A pair holds bank b of both references, the forward bank on the west side and
+the backward bank on the east side. The window stream's 512-bit beat splits
+into four tiles, one for each channel, and the two references are read and
+written in opposite phases. Each channel therefore carries one tile of write
+data and one tile of read traffic in a cycle, and the four channels share the
+load evenly. The macros block M1 to M4 only, so the channels' nets leave over
+the macros on M5 to M7.
+
+The window-stream pins spread along the whole west edge on M4 and M6, with the
+fill's input registers between them and the row. The aligners and the SAD
+array sit east of the row, where the read data of the four channels meets, and
+best select and the vector output follow toward the east edge and the vector
+pins. The descriptor pins are on the north edge. The descriptor intake, scaler
+and chain unit sit under them in the north-east, with the two field macros
+upright beside the chain unit to keep the hop loop short. The APB pins, the
+scan ports, the clocks and the resets are on the south edge, with the APB
+bridge and the registers behind them.
+
+The known risks are:
+
+- congestion in the SAD array, where each window sample fans out to up to
+  three candidates of each row,
+- the channels, with 534 macro signal pins and the registers behind them in
+  each,
+- the field beat, which is handed whole from the fill at the west edge to the
+  chain unit in the north-east as a 512-bit bus,
+- the hold buffers at the macro inputs, which share the channels.
+
+Power grid and clock tree
+-------------------------
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, which reaches the
+standard-cell rails and the macros' M4 supply pins through straps on the
+layers between. The macros' supply pins are M4 stripes across their full
+width, so straps on M5 over each macro connect to them directly.
+
+Static IR drop must stay within 3% on each rail, VDD and VSS alike. The
+analysis takes the cells' power from the workload run of the testbench and
+adds the specification's estimates of 6 mW for each luma macro and 2 mW for
+each field macro, 52 mW in all. The supplies are fed at stated points on M9,
+like the bumps of the chip, and not along every strap, so that the drop along
+the mesh is counted.
+
+The core clock tree has at most 350 ps of insertion delay and at most 80 ps of
+skew, both counted over the registers and the macro clock pins together. The
+decoder and encoder neighbours build their trees under the same cap, so the
+streams between the blocks see no skew between them, and our port registers
+sit at the mean arrival. Clock gates are part of the tree and take
+``scan_en`` as their test enable. The APB clock has its own small tree.
+
+At most 32% of the cells may be SLVT. LVT is the base flavour, and SLVT is
+used only where timing needs it.
