@@ -382,6 +382,64 @@ the index is stripe x W + column.
    * - ``field_busy``
      - chain to fill
      - Field writes are still pending, so the column is not yet complete
+   * - ``phase[2:0]``
+     - intake to all
+     - Slot phase, counting 0 to 7 from the end of the core reset
+
+``field_ready`` may follow ``field_sel`` in the same cycle, because each field
+has its own beat buffer. ``field_busy`` rises in the cycle after a beat is
+taken and falls once its 16th entry is written, so the fill counts a column
+complete only after its field 1 beat was taken and ``field_busy`` is low in a
+later cycle.
+
+Block timeline
+~~~~~~~~~~~~~~
+
+Each unit hands the block on as a one-cycle strobe with ``mvr_block_t``
+beside it, and the receiving unit keeps what it needs. Counted from the
+admission cycle A (phase 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Cycle
+     - Phase
+     - Event
+   * - A
+     - 0
+     - The intake admits the head or passes it through
+   * - A + 1
+     - 1
+     - ``block_valid``: the record reaches the scaler with the descriptor's
+       vectors
+   * - A + 11
+     - 3
+     - ``scaled_valid``: the record reaches the chain unit with the scaled
+       vectors
+   * - A + 12 to A + 15
+     - 4 to 7
+     - Field reads: field 0 for hop 1 of vectors 0 and 1, then field 1 for
+       hop 2
+   * - A + 17
+     - 1
+     - ``chain_valid``: the record reaches the search with the chained
+       vectors and ``hop_clamped``
+   * - A + 39 at the latest
+     - 7
+     - Last tile read of the block
+   * - Any later cycle
+     -
+     - ``result_valid``: best select hands the record and ``mvr_search_t`` to
+       the vector output
+
+The intake counts an admitted block as reading tiles from A to A + 39, so the
+search must issue every tile read of a block before A + 40. A block that
+passes through reads nothing and is not counted. The output queue has a place
+for every block in flight, because the intake takes one of its credits at A.
+
+Every core unit takes ``clk`` and ``rst_n``, the core reset after its
+synchronizer, and applies the reset synchronously.
 
 Register sets
 ~~~~~~~~~~~~~
@@ -397,6 +455,14 @@ set is still before the scaler's factor lookup.
 The factor table is read through one port of ``mvr_regs``: the scaler gives the
 set and \|td\| and gets the 15-bit magnitude back in the same cycle, and
 registers it.
+
+``mvr_regs`` gives both sets' WIDTH, HEIGHT and MAX_HOPS to the fill and the
+intake, which select their own set. The counts are two bits wide and compared
+modulo 4, since the commit count never leads a unit's count by more than two.
+The fill reports ``fill_taken[1:0]`` and pulses ``pkt_drop`` and ``col_skip``
+for one cycle to set the STATUS bits, and the intake reports
+``intake_taken[1:0]`` and pulses ``order_err``. The scaler reports, for each
+set, whether a block of that set is still before its factor lookup.
 
 Chain unit timing
 -----------------
