@@ -441,6 +441,88 @@ for every block in flight, because the intake takes one of its credits at A.
 Every core unit takes ``clk`` and ``rst_n``, the core reset after its
 synchronizer, and applies the reset synchronously.
 
+Search timeline
+~~~~~~~~~~~~~~~
+
+The search runs at fixed offsets from ``chain_valid``. A read request reaches
+the window cache in the cycle given below, and the banks perform it at the end
+of the next cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Cycle
+     - Phase
+     - Event
+   * - A + 17 to A + 19
+     - 1 to 3
+     - Rounding, the two regions with their clamps, and the tile addresses
+   * - A + 20, 22, 24, 26
+     - 4, 6, 0, 2
+     - Forward tile reads, ``ref0_start`` with the first
+   * - A + 21, 23, 25, 27
+     - 5, 7, 1, 3
+     - Backward tile reads, ``ref1_start`` with the first
+   * - A + 28
+     - 4
+     - The banks perform the last read of the block
+   * - A + 29 to A + 36
+     - 5 to 4
+     - Block rows 0 to 7 enter the SAD array (``row_first``, ``row_last``)
+   * - A + 39
+     - 7
+     - ``sad_valid``: the nine sums are complete
+   * - A + 41
+     - 1
+     - ``result_valid``
+
+Counted from its arrival at ``mvr_search_ctrl``, a block therefore issues its
+last tile read after 10 cycles, which the banks perform after 11, and its
+result leaves best select after 24. A block that passes through unrefined
+issues no reads, and best select gives it ``best_index`` 4, ``best_sad`` 0 and
+``search_clamped`` 0 in the same cycle as a refined block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``ref0_rd_valid``, ``ref0_rd_addr[3:0][7:0]``, and the same for ``ref1``
+     - search to cache
+     - One read of all four banks of a reference, with an address for each bank
+   * - ``ref0_tiles[3:0][127:0]``, ``ref1_tiles``
+     - cache to aligner
+     - Registered read data, bank b in element b, valid from the third cycle
+       after the request until the next read of that reference
+   * - ``wr_valid[1:0]``, ``wr_addr[7:0]``, ``wr_tiles[3:0][127:0]``
+     - fill to cache
+     - One luma beat into the four banks of reference 0 or 1, requested in an
+       odd phase for reference 0 and an even phase for reference 1
+   * - ``ref0_start``, ``ref0_col_base``, ``ref0_col_high``, ``ref0_row_base``,
+       ``ref0_row_high``, ``ref0_col_odd``, ``ref0_row_odd``, and the same for
+       ``ref1``
+     - search to aligner
+     - The clamped region of one reference, given with its first read. The
+       region's column j (0 to 9) lies in column min(max(col_base + j, 0),
+       col_high) of the 16x16 patch of tiles that is read, and rows likewise.
+       The odd bits give the parity of the patch's first tile column and row
+   * - ``row_first``, ``row_last``
+     - search to SAD array
+     - Block rows 0 and 7 of a block are at the aligners' outputs
+   * - ``search_block``, ``search_clamped``
+     - search to best select
+     - The record and the clamp flag, held from A + 39 to A + 46. Best select
+       passes the record on as ``result_block``, which carries the chained
+       vectors, ``block_x``, ``block_y``, ``last``, ``unrefined`` and
+       ``hop_clamped``, and 0 in its other fields
+
+The fill takes bit 0 of ``phase`` as ``phase_odd``. It receives both sets'
+WIDTH and HEIGHT as ``set_width[1:0][8:0]`` and ``set_height[1:0][8:0]``, and
+the commit count as ``commit_count[1:0]``.
+
 Register sets
 ~~~~~~~~~~~~~
 
