@@ -1,0 +1,170 @@
+Novaculite-MVR design review
+============================
+
+The plan was reviewed from the requirements and the plan alone, by readers who
+had no part in it, who worked concrete cases through it and kept only the
+faults that they could show. DR1 to DR15 are that review's findings. A second
+review of the plan found DR16 to DR21, which the specification fixes. The
+last column names the testbench run (``+test=NAME``) or the sign-off check
+that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - At a picture start, block (0, 0) with a vector of +64 quarter samples
+       and one hop read field 0 about 90 cycles before the DMA had written its
+       column 2, and added a stale entry
+     - Serious
+     - The intake admits a block only when columns bx - 4 to bx + 4 are
+       complete, luma and fields, and release counts blocks still in the
+       pipeline
+     - ``late_stream``
+   * - DR2
+     - With ``vec_tready`` at 0, 1, 1 a registered ready presented beat A
+       again after it had been transferred
+     - Serious
+     - ``vec_tready`` drives the output register's load enable directly, and
+       that register sits at the east pins
+     - ``backpressure``, sign-off timing of the ``vec_*`` ports
+   * - DR3
+     - Each reference could take only four beats in a slot, so 16 forward
+       and then 16 backward beats took all 64 cycles of a column, and a gap in
+       the stream or the 48-row last stripe of 2160p missed the rate
+     - Serious
+     - Forward and backward beats interleave in a packet, and each reference
+       is read in alternate cycles and written in the others
+     - ``workload``, which prints ``cycles_per_block`` and fails above 8, with
+       two hops, worst tile alignment, stream gaps and a 48-row last stripe
+   * - DR4
+     - After a core reset alone the core saw a toggled request against its
+       cleared copy and replayed the last write. A ``presetn`` alone made the
+       core execute an access that never happened
+     - Serious
+     - A reset of either domain resets both ends of the handshake, and an APB
+       transfer during a core reset ends with PSLVERR and no effect
+     - ``core_reset``, ``resets``
+   * - DR5
+     - A z-scan source stepped back up to seven columns, and the head
+       descriptor waited for columns that would never come again
+     - Serious
+     - A descriptor whose columns can no longer arrive passes through
+       unrefined with STATUS.ORDER_ERR, and the interface states the order
+     - ``zscan``
+   * - DR6
+     - After a core reset in mid-packet, or a packet without ``pix_tlast``,
+       the fill miscounted packets and searched every later block against the
+       wrong samples
+     - Serious
+     - ``pix_tuser`` carries the stripe and column, and a malformed packet is
+       dropped and flagged
+     - ``packet_faults``
+   * - DR7
+     - ``pix_tready`` timed from the clock pin, with no clock latency outside,
+       left 379 ps for 449 ps of arrival
+     - Rejected
+     - Port budgets count from the mean clock arrival at the registers, so
+       the insertion delay cancels. The port registers must sit at that mean
+     - Sign-off timing in ``func`` at SS and FF, with its port register skew
+   * - DR8
+     - In stripe 0 a hop to block row -2 read an entry for a block that does
+       not exist
+     - Minor
+     - The window is cut to the picture in rows as well as in columns
+     - ``edges``
+   * - DR9
+     - At x = 0 with vectors of +20 and -20 samples, only the backward region
+       was moved, and candidate d no longer compared +d with -d
+     - Minor
+     - A sample outside the window takes the nearest sample inside it, one
+       sample at a time
+     - ``edges``
+   * - DR10
+     - A core reset cleared the factor table, and the descriptors that
+       followed were scaled to zero
+     - Minor
+     - No descriptor is taken until a set is committed and ENABLE is set,
+       and a core reset clears ENABLE
+     - ``core_reset``
+   * - DR11
+     - Flops behind a closed clock gate missed the synchronous reset
+     - Minor
+     - Clock gates are held open during reset
+     - ``resets`` from a random start state, and the four-state reset
+       simulation
+   * - DR12
+     - The kit's SRAM models OR a write into the old word, so a reused slot
+       read old OR new in netlist simulation
+     - Minor
+     - The project's netlist simulations use a correct model of both macros
+     - Gate-level runs of the testbench in sign-off, and the scan shift
+       simulation
+   * - DR13
+     - The turned macros did not all face their channels
+     - Minor
+     - Replaced by upright macros in facing pairs, R0 and MY (see DR21)
+     - Floorplan check in CI, macro orientation
+   * - DR14
+     - About 530 window-stream pins did not fit the 397 M4 slots of two 19 um
+       channel mouths
+     - Minor
+     - The pins spread along the whole west edge on M4 and M6, with the
+       macros about 10 um in from it
+     - Floorplan check in CI, pin sides, and placement
+   * - DR15
+     - The macros' 55 ps derated hold against about 34 ps of clock-to-output
+       left each input about 25 ps short at FF, which needs 1,400 to 2,400
+       buffers that the plan had not counted
+     - Minor
+     - The buffers are counted in the cell and channel budgets, and the clock
+       tree may bring the macros' clock slightly ahead of their drivers
+     - Sign-off hold at FF, and the cell count of each run
+   * - DR16
+     - One dropped window packet, or a core reset in mid-picture, made every
+       later packet unexpected, and the block hung for good
+     - Serious
+     - The fill resynchronizes on the next well-formed packet. Skipped columns
+       are missing, and the blocks that need them leave unrefined and flagged
+     - ``packet_faults``, ``core_reset``
+   * - DR17
+     - With the output credits used up and blocks 4 to 7 of column 20 still
+       queued, column 16 was released because no admitted block read it, and
+       those blocks lost it
+     - Serious
+     - Columns are released against the head descriptor and the blocks that
+       are still reading tiles
+     - ``backpressure``, which fails on any unrefined block
+   * - DR18
+     - An asynchronous reset assertion was sampled as data by flops of the
+       other, running domain, and a false APB write could reach a live
+       register
+     - Serious
+     - Each reset passes through two plain flops into the other domain, and
+       those cycles are counted in the 20 ns minimum length
+     - ``resets``, and the sign-off crossing check
+   * - DR19
+     - Columns named by stripe and column alone made the first blocks of a
+       picture look late while the fill was still in the previous picture
+     - Serious
+     - Picture sequence numbers in the intake and the fill
+     - ``pictures``
+   * - DR20
+     - The per-picture registers had no switching point, although pictures
+       overlap in the block because the window stream runs ahead
+     - Serious
+     - Two register sets with a commit, and each unit turns to the next set
+       at its own picture start
+     - ``pictures``
+   * - DR21
+     - The floorplan turned the luma SRAMs by 90 degrees, which a FinFET
+       process cannot manufacture once real SRAMs replace the abstracts
+     - Serious
+     - The luma macros stand upright, R0 and MY only, in four facing pairs in
+       one row
+     - Floorplan check in CI, macro orientation
