@@ -87,7 +87,8 @@ Streams
 
 Descriptors must come in stripe-column order, stripe by stripe (eight block
 rows) and within a stripe column by column, top to bottom. ``desc_tlast``
-marks the last block of each picture. A descriptor out of this order is either
+must mark the last descriptor of each picture and no other, because the
+intake counts pictures by it. A descriptor out of this order is either
 refined or passed through unrefined with STATUS.ORDER_ERR set, depending on
 how far the window stream has run ahead. It never hangs the macro, but those
 blocks may lose their refinement.
