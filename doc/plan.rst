@@ -761,11 +761,13 @@ The window-stream pins spread along the whole west edge on M4 and M6, with the
 fill's input registers between them and the row. The aligners and the SAD
 array sit east of the row, where the read data of the four channels meets, and
 best select and the vector output follow toward the east edge and the vector
-pins. The descriptor pins are on the north edge. The descriptor intake, scaler
-and chain unit sit under them in the north-east, with the two field macros
-upright beside the chain unit to keep the hop loop short. The APB pins, the
-scan ports, the clocks and the resets are on the south edge, with the APB
-bridge and the registers behind them.
+pins. The descriptor pins are on the north edge, over the chain unit. The
+descriptor intake, scaler and chain unit sit under them in the north-east,
+with the two field macros upright beside the chain unit to keep the hop loop
+short. The field macros face each other across a channel of their own, in MY
+and R0 like a luma pair. The clocks and resets enter in the middle of the
+south edge, with the APB pins east of them and the scan ports along the rest
+of the edge. The APB bridge and the registers sit behind them.
 
 The known risks are:
 
