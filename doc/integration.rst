@@ -104,9 +104,9 @@ and columns outside the picture may hold any value.
 
 On average the stream is busy in 53% of the core cycles, and 71% in the
 48-row last stripe of a 2160p picture. For sixteen 2160p60 channels that is
-34.1 GB/s. The macro accepts up to seven columns ahead of the blocks that it
-is searching, and holds ``pix_tready`` low beyond that, so the DMA can cover
-about 450 core cycles of fetch latency. A malformed packet is dropped and
+34.1 GB/s. The macro accepts up to seven columns beyond those that the next
+block needs, and holds ``pix_tready`` low past that, so the DMA can run about
+450 core cycles ahead to cover its fetch latency. A malformed packet is dropped and
 costs its own column only. The macro then resynchronizes on the next
 well-formed packet, and the blocks that needed the lost column leave
 unrefined.
