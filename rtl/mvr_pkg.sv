@@ -1,14 +1,15 @@
 // Shared types and sizes of Novaculite-MVR
 package mvr_pkg;
 
-  // block slot and ring
-  localparam int SLOT_CYCLES = 8;
-  localparam int RING_SLOTS = 16;
+  // absolute differences per candidate and cycle
   localparam int LANES = 8;
 
-  // picture limits
-  localparam int MAX_WIDTH = 480;
-  localparam int MAX_HEIGHT = 272;
+  // queues
+  localparam int DESC_DEPTH = 4;
+  localparam int OUTPUT_DEPTH = 8;
+
+  // admitted blocks that may still read tiles, one slot each
+  localparam int READING_SLOTS = 5;
 
   // block record, admission to vector output
   typedef struct packed {

@@ -1,0 +1,63 @@
+{
+  "top": "mvr",
+  "files": [
+    "rtl/mvr_pkg.sv",
+    "rtl/mvr_sync.sv",
+    "rtl/mvr_reset_sync.sv",
+    "rtl/mvr_clock_gate.sv",
+    "rtl/mvr_sram_256x32.sv",
+    "rtl/mvr_sram_256x128.sv",
+    "rtl/mvr_apb_bridge.sv",
+    "rtl/mvr_regs.sv",
+    "rtl/mvr_desc_in.sv",
+    "rtl/mvr_scaler.sv",
+    "rtl/mvr_chain.sv",
+    "rtl/mvr_window_fill.sv",
+    "rtl/mvr_window_cache.sv",
+    "rtl/mvr_search_ctrl.sv",
+    "rtl/mvr_aligner.sv",
+    "rtl/mvr_sad_array.sv",
+    "rtl/mvr_best_select.sv",
+    "rtl/mvr_vec_out.sv",
+    "rtl/mvr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

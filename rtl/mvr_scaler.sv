@@ -1,0 +1,240 @@
+// Temporal scaling of both vectors of a block, bit for bit as HEVC does it.
+// Each vector has its own multiplier, which forms the product for its
+// distance scale factor first and then those for its x and y components. A
+// multiply takes two cycles, one for two partial products and one to add them
+// with the rounding constant. The two factor lookups share the read port of
+// the registers, vector 0 in the cycle after the block arrives and vector 1 in
+// the next.
+module mvr_scaler
+  import mvr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        block_valid,
+  input  mvr_block_t  block,
+
+  // factor lookup
+  output logic        lookup_valid,
+  output logic        lookup_set,
+  output logic [6:0]  lookup_index,
+  input  logic [14:0] lookup_factor,
+  output logic [1:0]  lookup_busy,
+
+  output logic        scaled_valid,
+  output mvr_block_t  scaled_block
+);
+
+  // step c of the block, counted from its strobe
+  logic [10:1] step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[9:1], block_valid};
+    end
+  end
+
+  // distances and vector magnitudes
+  function automatic logic [7:0] clip_distance(logic [9:0] distance);
+    if ($signed(distance) < -10'sd128) begin
+      return 8'h80;
+    end else if ($signed(distance) > 10'sd127) begin
+      return 8'h7f;
+    end
+    return distance[7:0];
+  endfunction
+
+  logic [7:0]  td [2];
+  logic [7:0]  tb [2];
+  logic [15:0] component [2][2];
+
+  assign td[0] = clip_distance(block.old_dist0);
+  assign td[1] = clip_distance(block.old_dist1);
+  assign tb[0] = clip_distance(block.new_dist0);
+  assign tb[1] = clip_distance(block.new_dist1);
+  assign component[0][0] = block.mv0_x;
+  assign component[0][1] = block.mv0_y;
+  assign component[1][0] = block.mv1_x;
+  assign component[1][1] = block.mv1_y;
+
+  // fields that pass the scaler unchanged
+  typedef struct packed {
+    logic [8:0] block_x;
+    logic [8:0] block_y;
+    logic [8:0] col_lo;
+    logic [8:0] col_hi;
+    logic [8:0] row_lo;
+    logic [8:0] row_hi;
+    logic [5:0] stripe;
+    logic [3:0] slot_base;
+    logic [1:0] hops0;
+    logic [1:0] hops1;
+    logic       set;
+    logic       last;
+    logic       unrefined;
+  } carried_t;
+
+  logic        input_clk;
+  logic [6:0]  td_index [2];
+  logic        td_zero [2];
+  logic        dsf_negative [2];
+  logic [7:0]  tb_magnitude [2];
+  logic [15:0] magnitude [2][2];
+  logic        negative [2][2];
+  carried_t    held;
+
+  mvr_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (block_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  // |td| - 1 addresses the table, which is ~td for a negative td
+  always_ff @(posedge input_clk) begin
+    for (int vector = 0; vector < 2; vector++) begin
+      td_index[vector] <= td[vector][7] ? ~td[vector][6:0] : td[vector][6:0] - 7'd1;
+      td_zero[vector] <= td[vector] == 8'd0;
+      dsf_negative[vector] <= td[vector][7] ^ tb[vector][7];
+      tb_magnitude[vector] <= tb[vector][7] ? 8'd0 - tb[vector] : tb[vector];
+      for (int axis = 0; axis < 2; axis++) begin
+        negative[vector][axis] <= component[vector][axis][15];
+        magnitude[vector][axis] <= component[vector][axis][15] ? 16'd0 - component[vector][axis] : component[vector][axis];
+      end
+    end
+    held <= '{block_x: block.block_x, block_y: block.block_y, col_lo: block.col_lo, col_hi: block.col_hi,
+              row_lo: block.row_lo, row_hi: block.row_hi, stripe: block.stripe, slot_base: block.slot_base,
+              hops0: block.hops0, hops1: block.hops1, set: block.set, last: block.last, unrefined: block.unrefined};
+  end
+
+  // factor lookup
+  logic [14:0] factor [2];
+
+  assign lookup_valid = step[1] | step[2];
+  assign lookup_set = held.set;
+  assign lookup_index = step[1] ? td_index[0] : td_index[1];
+  assign lookup_busy[0] = (block_valid & !block.set) | (lookup_valid & !held.set);
+  assign lookup_busy[1] = (block_valid & block.set) | (lookup_valid & held.set);
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      factor[0] <= lookup_factor;
+    end
+    if (step[2]) begin
+      factor[1] <= lookup_factor;
+    end
+  end
+
+  // multipliers, one for each vector
+  logic [12:0] dsf_magnitude [2];
+  logic [22:0] product_low [2];
+  logic [21:0] product_high [2];
+  logic [6:0]  rounding [2];
+  logic [28:0] product [2];
+
+  for (genvar vector = 0; vector < 2; vector++) begin : g_multiplier
+    logic        dsf_step;
+    logic        x_step;
+    logic [15:0] multiplicand;
+    logic [12:0] multiplier;
+
+    assign dsf_step = step[2 + vector];
+    assign x_step = step[5 + vector];
+    assign multiplicand = dsf_step ? {1'b0, factor[vector]} : (x_step ? magnitude[vector][0] : magnitude[vector][1]);
+    assign multiplier = dsf_step ? {5'd0, tb_magnitude[vector]} : dsf_magnitude[vector];
+
+    // (p + 32) >> 6 for a positive product, and -((|p| + 31) >> 6) for a negative one
+    always_ff @(posedge clk) begin
+      product_low[vector] <= multiplicand * multiplier[6:0];
+      product_high[vector] <= multiplicand * multiplier[12:7];
+      rounding[vector] <= dsf_step ? (dsf_negative[vector] ? 7'd31 : 7'd32) : 7'd127;
+    end
+
+    always_ff @(posedge clk) begin
+      product[vector] <= {6'd0, product_low[vector]} + {product_high[vector], 7'd0} + {22'd0, rounding[vector]};
+    end
+
+    // scale factor, clipped to [-4096, 4095]
+    logic [16:0] dsf_rounded;
+
+    assign dsf_rounded = product[vector][22:6];
+
+    always_ff @(posedge clk) begin
+      if (step[4 + vector]) begin
+        if (dsf_negative[vector]) begin
+          dsf_magnitude[vector] <= (dsf_rounded > 17'd4096) ? 13'd4096 : dsf_rounded[12:0];
+        end else begin
+          dsf_magnitude[vector] <= (dsf_rounded > 17'd4095) ? 13'd4095 : dsf_rounded[12:0];
+        end
+      end
+    end
+  end
+
+  // components: rounded, clipped to 16 bits and signed, or passed on where td is 0
+  function automatic logic [15:0] signed_clip(logic [19:0] size, logic minus);
+    if (minus) begin
+      return (size > 20'd32768) ? 16'h8000 : 16'd0 - size[15:0];
+    end
+    return (size > 20'd32767) ? 16'h7fff : size[15:0];
+  endfunction
+
+  logic [15:0] scaled [2][2];
+
+  for (genvar vector = 0; vector < 2; vector++) begin : g_component
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      logic [19:0] size;
+      logic        minus;
+
+      assign size = td_zero[vector] ? {4'd0, magnitude[vector][axis]} : product[vector][27:8];
+      assign minus = negative[vector][axis] ^ (dsf_negative[vector] & !td_zero[vector]);
+
+      always_ff @(posedge clk) begin
+        if (step[7 + vector + axis]) begin
+          scaled[vector][axis] <= signed_clip(size, minus);
+        end
+      end
+    end
+  end
+
+  // record out, copied before the next block arrives
+  logic     output_clk;
+  carried_t kept;
+
+  mvr_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (step[8]),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    kept <= held;
+  end
+
+  always_comb begin
+    scaled_block = '0;
+    scaled_block.mv0_x = scaled[0][0];
+    scaled_block.mv0_y = scaled[0][1];
+    scaled_block.mv1_x = scaled[1][0];
+    scaled_block.mv1_y = scaled[1][1];
+    scaled_block.block_x = kept.block_x;
+    scaled_block.block_y = kept.block_y;
+    scaled_block.col_lo = kept.col_lo;
+    scaled_block.col_hi = kept.col_hi;
+    scaled_block.row_lo = kept.row_lo;
+    scaled_block.row_hi = kept.row_hi;
+    scaled_block.stripe = kept.stripe;
+    scaled_block.slot_base = kept.slot_base;
+    scaled_block.hops0 = kept.hops0;
+    scaled_block.hops1 = kept.hops1;
+    scaled_block.set = kept.set;
+    scaled_block.last = kept.last;
+    scaled_block.unrefined = kept.unrefined;
+  end
+
+  assign scaled_valid = step[10];
+
+endmodule
