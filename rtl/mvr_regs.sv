@@ -101,7 +101,7 @@ module mvr_regs (
   assign is_status = request_address == STATUS_WORD;
   assign is_pic_size = request_address == PIC_SIZE_WORD;
   assign is_limits = request_address == LIMITS_WORD;
-  assign is_factor = request_address[9:7] == 3'b100;
+  assign is_factor = request_address[9:7] == 3'b010;
   assign is_set = is_pic_size | is_limits | is_factor;
 
   assign refused = !(is_ctrl | is_status | is_set)

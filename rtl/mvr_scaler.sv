@@ -128,52 +128,6 @@ module mvr_scaler
     end
   end
 
-  // multipliers, one for each vector
-  logic [12:0] dsf_magnitude [2];
-  logic [22:0] product_low [2];
-  logic [21:0] product_high [2];
-  logic [6:0]  rounding [2];
-  logic [28:0] product [2];
-
-  for (genvar vector = 0; vector < 2; vector++) begin : g_multiplier
-    logic        dsf_step;
-    logic        x_step;
-    logic [15:0] multiplicand;
-    logic [12:0] multiplier;
-
-    assign dsf_step = step[2 + vector];
-    assign x_step = step[5 + vector];
-    assign multiplicand = dsf_step ? {1'b0, factor[vector]} : (x_step ? magnitude[vector][0] : magnitude[vector][1]);
-    assign multiplier = dsf_step ? {5'd0, tb_magnitude[vector]} : dsf_magnitude[vector];
-
-    // (p + 32) >> 6 for a positive product, and -((|p| + 31) >> 6) for a negative one
-    always_ff @(posedge clk) begin
-      product_low[vector] <= multiplicand * multiplier[6:0];
-      product_high[vector] <= multiplicand * multiplier[12:7];
-      rounding[vector] <= dsf_step ? (dsf_negative[vector] ? 7'd31 : 7'd32) : 7'd127;
-    end
-
-    always_ff @(posedge clk) begin
-      product[vector] <= {6'd0, product_low[vector]} + {product_high[vector], 7'd0} + {22'd0, rounding[vector]};
-    end
-
-    // scale factor, clipped to [-4096, 4095]
-    logic [16:0] dsf_rounded;
-
-    assign dsf_rounded = product[vector][22:6];
-
-    always_ff @(posedge clk) begin
-      if (step[4 + vector]) begin
-        if (dsf_negative[vector]) begin
-          dsf_magnitude[vector] <= (dsf_rounded > 17'd4096) ? 13'd4096 : dsf_rounded[12:0];
-        end else begin
-          dsf_magnitude[vector] <= (dsf_rounded > 17'd4095) ? 13'd4095 : dsf_rounded[12:0];
-        end
-      end
-    end
-  end
-
-  // components: rounded, clipped to 16 bits and signed, or passed on where td is 0
   function automatic logic [15:0] signed_clip(logic [19:0] size, logic minus);
     if (minus) begin
       return (size > 20'd32768) ? 16'h8000 : 16'd0 - size[15:0];
@@ -181,19 +135,65 @@ module mvr_scaler
     return (size > 20'd32767) ? 16'h7fff : size[15:0];
   endfunction
 
+  // multipliers, one for each vector
+  logic [12:0] dsf_magnitude [2];
+  logic [22:0] product_low [2];
+  logic [21:0] product_high [2];
+  logic [6:0]  rounding [2];
+  logic        partial_minus [2];
+  logic [28:0] product [2];
+  logic        product_minus [2];
   logic [15:0] scaled [2][2];
 
-  for (genvar vector = 0; vector < 2; vector++) begin : g_component
+  for (genvar vector = 0; vector < 2; vector++) begin : g_multiplier
+    logic        dsf_step;
+    logic        x_step;
+    logic [15:0] multiplicand;
+    logic [12:0] multiplier;
+    logic [16:0] dsf_rounded;
+
+    assign dsf_step = step[2 + vector];
+    assign x_step = step[5 + vector];
+    assign multiplicand = dsf_step ? {1'b0, factor[vector]} : (x_step ? magnitude[vector][0] : magnitude[vector][1]);
+    assign multiplier = dsf_step ? {5'd0, tb_magnitude[vector]} : dsf_magnitude[vector];
+
+    // The sign travels with the product, because the next block's input is
+    // taken before the last component of this one is rounded.
+    always_ff @(posedge clk) begin
+      product_low[vector] <= multiplicand * multiplier[6:0];
+      product_high[vector] <= multiplicand * multiplier[12:7];
+      rounding[vector] <= dsf_step ? (dsf_negative[vector] ? 7'd31 : 7'd32) : 7'd127;
+      partial_minus[vector] <= (x_step ? negative[vector][0] : negative[vector][1])
+                             ^ (dsf_negative[vector] & !td_zero[vector]);
+    end
+
+    always_ff @(posedge clk) begin
+      product[vector] <= {6'd0, product_low[vector]} + {product_high[vector], 7'd0} + {22'd0, rounding[vector]};
+      product_minus[vector] <= partial_minus[vector];
+    end
+
+    // Scale factor, clipped to [-4096, 4095]. A negative product p rounds as
+    // -((|p| + 31) >> 6), hence 31 above. Where td is 0 the factor is 256,
+    // which returns the component unchanged, since (256 |m| + 127) >> 8 = |m|.
+    assign dsf_rounded = product[vector][22:6];
+
+    always_ff @(posedge clk) begin
+      if (step[4 + vector]) begin
+        if (td_zero[vector]) begin
+          dsf_magnitude[vector] <= 13'd256;
+        end else if (dsf_negative[vector]) begin
+          dsf_magnitude[vector] <= (dsf_rounded > 17'd4096) ? 13'd4096 : dsf_rounded[12:0];
+        end else begin
+          dsf_magnitude[vector] <= (dsf_rounded > 17'd4095) ? 13'd4095 : dsf_rounded[12:0];
+        end
+      end
+    end
+
+    // components, rounded, clipped to 16 bits and signed
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic [19:0] size;
-      logic        minus;
-
-      assign size = td_zero[vector] ? {4'd0, magnitude[vector][axis]} : product[vector][27:8];
-      assign minus = negative[vector][axis] ^ (dsf_negative[vector] & !td_zero[vector]);
-
       always_ff @(posedge clk) begin
         if (step[7 + vector + axis]) begin
-          scaled[vector][axis] <= signed_clip(size, minus);
+          scaled[vector][axis] <= signed_clip(product[vector][27:8], product_minus[vector]);
         end
       end
     end
