@@ -194,8 +194,11 @@ Descriptor
      - Ignored
 
 Descriptors of a picture must arrive in stripe-column order: stripe by stripe,
-and within a stripe column by column, top to bottom. ``desc_tlast`` is set on
-the picture's last descriptor. A descriptor outside the order is handled as
+and within a stripe column by column, top to bottom. ``desc_tlast`` must be
+set on the picture's last descriptor and on no other. A missing or extra
+``desc_tlast`` puts the intake's picture count out of step with the fill's,
+so later blocks are flagged or searched in the wrong picture until the next
+core reset. A descriptor outside the order is handled as
 `Descriptors against the window`_ says.
 
 Window packet
@@ -304,7 +307,8 @@ for each component m of the vector, where >> is an arithmetic shift. FACTOR is
 the table of the block's register set. Firmware normally loads
 FACTOR[n] = (16384 + (n >> 1)) / n (integer division), which makes the result
 HEVC's, but the hardware uses whatever the table holds. Where td is 0 the
-vector is not scaled (m' = m). Where tb is 0 the vector becomes zero.
+vector is not scaled (m' = m), whatever tb is. Otherwise, where tb is 0 the
+vector becomes zero.
 
 Chaining
 ~~~~~~~~
@@ -375,8 +379,9 @@ decides:
      - Loads it; the skipped columns are missing and STATUS.COL_SKIP is set
    * - Earlier
      - Takes it as a column of the next picture: the rest of the current
-       picture is missing (STATUS.COL_SKIP if any column was left), and the
-       packet is loaded under the next register set
+       picture and the new picture's columns before it are missing
+       (STATUS.COL_SKIP if any column was skipped), and the packet is loaded
+       under the next register set
    * - Outside the picture (s >= S or c >= W)
      - Drops it and sets STATUS.PKT_DROP
 
@@ -402,6 +407,9 @@ queue has room. It passes through unrefined, with STATUS.ORDER_ERR set, when
 some needed column can no longer arrive: the fill has moved past it and the
 ring does not hold it complete (it was missing, or was released and
 overwritten). Otherwise it waits.
+
+A descriptor whose ``block_x`` is not below WIDTH, or whose ``block_y`` is
+not below HEIGHT, passes through unrefined with STATUS.ORDER_ERR set.
 
 A descriptor that steps back in the order (a z-scan source, for example) is
 therefore refined when its columns are still resident and passes through
@@ -457,7 +465,8 @@ writes. An access to an unlisted address completes with PSLVERR and no effect.
    * - 0x008
      - PIC_SIZE
      - RW, set
-     - [8:0] WIDTH in blocks (1 to 480), [24:16] HEIGHT in blocks (1 to 272)
+     - [8:0] WIDTH in blocks, [24:16] HEIGHT in blocks. Firmware must
+       commit WIDTH from 1 to 480 and HEIGHT from 1 to 272 only
    * - 0x00C
      - LIMITS
      - RW, set
@@ -479,9 +488,14 @@ sets CTRL.COMMIT. The committed set then belongs to the next picture that the
 fill starts and the next picture that the intake starts (the same picture),
 and the other set becomes the write set. A committed set is free again once
 both the fill and the intake have started a later picture and the last block
-of its picture has left the search. While the write set is not free,
-CTRL.COMMIT reads 1, and a write to a set register or to CTRL.COMMIT
-completes with PSLVERR and no effect.
+of its picture has passed the scaler's factor lookup. (Later units take
+the picture size and hop limit from the block record, not from the set.)
+While the write set is not free, CTRL.COMMIT reads 1, and a write to a set
+register, or a write to CTRL with COMMIT = 1, completes with PSLVERR and no
+effect at all (ENABLE keeps its value too).
+
+Where hardware sets a STATUS bit in the same cycle as a write clears it, the
+bit stays set.
 
 The order is therefore free between set writes and blocks in flight: a write
 never reaches a set that a block or column in flight uses. Firmware commits
@@ -533,9 +547,16 @@ APB handshake are reset together whichever reset is asserted.
 
 Both resets must stay low for at least 20 ns (four ``pclk`` periods) while
 both clocks run. After ``rst_n`` rises the core takes up to 4 ``clk`` cycles
-to leave reset, and for up to 3 ``pclk`` cycles an APB access can still
-complete with PSLVERR and no effect. After ``presetn`` rises the first access
-completes normally.
+to leave reset. An APB access that starts within 4 ``pclk`` periods of the
+rise of ``rst_n`` either completes normally or completes with PSLVERR and no
+effect. Later accesses complete normally. After ``presetn`` rises the first
+access completes normally.
+
+After a core reset both streams must continue with the same picture: the
+first descriptor and the first window packet taken after the reset belong to
+one picture (either one already under way, or a new one). Blocks of that
+picture whose columns came before the fill's first column then leave
+unrefined.
 
 After a core reset no descriptor is taken until a set has been committed and
 ENABLE is set. The window stream is held off until a set has been committed.

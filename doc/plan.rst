@@ -123,8 +123,9 @@ admission, so each memory sees the same pattern of accesses in every slot:
    * - Backward banks (``u_ref1_bank[0..3]``)
      - Read in odd phases, written in even phases
    * - Field 0 (``u_field0``)
-     - Read by hop 1 of vector 0 and of vector 1 in two fixed phases, written
-       by the fill in the other six
+     - Read by hop 1 of vector 0 and of vector 1 in two fixed phases, and
+       written in the other six by the chain unit, from beats that the fill
+       hands over
    * - Field 1 (``u_field1``)
      - Read by hop 2 of each vector in two fixed phases, written in the others
 
