@@ -1,3 +1,8 @@
+// Window fill. Beats land in a two-entry FIFO straight from the pins, and the
+// first beat of each packet is checked against the expected column before the
+// packet's slot is claimed. Luma beats then go to the window cache in their
+// reference's write phases, field beats go whole to the chain unit, and the
+// slot's tag turns complete once the chain unit has written both fields.
 module mvr_window_fill (
   input  logic                clk,
   input  logic                rst_n,
@@ -43,5 +48,402 @@ module mvr_window_fill (
   input  logic [1:0]          release_pic,
   input  logic [13:0]         release_index
 );
+
+  typedef enum logic [2:0] {
+    OPEN,
+    IDLE,
+    PRODUCT,
+    ORDER,
+    DECIDE,
+    CLAIM,
+    LOAD,
+    DROP
+  } fill_state_t;
+
+  fill_state_t state;
+  fill_state_t state_next;
+
+  // beat FIFO, written from the pins
+  logic [1:0][511:0] beat_data;
+  logic [1:0][1:0]   beat_dest;
+  logic [1:0][14:0]  beat_user;
+  logic [1:0]        beat_last;
+  logic              write_ptr;
+  logic              read_ptr;
+  logic [1:0]        beat_count;
+  logic [1:0]        count_next;
+  logic              ready_q;
+  logic              accept;
+  logic              pop;
+
+  logic              head_valid;
+  logic [511:0]      head_data;
+  logic [1:0]        head_dest;
+  logic [14:0]       head_user;
+  logic              head_last;
+
+  // current picture
+  logic [1:0]        fill_pic;
+  logic              cur_set;
+  logic [8:0]        width;
+  logic [8:0]        height;
+  logic              set_avail;
+  logic              resync;
+  logic [13:0]       expected;
+
+  // packet in hand
+  logic [14:0]       pkt_user;
+  logic [5:0]        pkt_stripe;
+  logic [8:0]        pkt_column;
+  logic [13:0]       product;
+  logic              outside;
+  logic              final_column;
+  logic [13:0]       column_index;
+  logic [13:0]       pkt_index;
+  logic              earlier;
+  logic              later;
+  logic [3:0]        slot;
+  logic [5:0]        beat_index;
+  logic [1:0]        slot_age;
+  logic              slot_free;
+
+  // column ring tags, whose low index bits are the slot number
+  logic [15:0]       tag_valid;
+  logic [15:0]       tag_complete;
+  logic [15:0][1:0]  tag_pic;
+  logic [15:0][9:0]  tag_high;
+
+  // completion waiting for the field writes
+  logic              pend_valid;
+  logic [3:0]        pend_slot;
+
+  // residency query
+  logic [3:0]        span;
+  logic [9:0]        first_high;
+  logic [9:0]        next_high;
+  logic [14:0]       behind;
+  logic [1:0]        pic_lead;
+  logic [15:0][3:0]  offset;
+  logic [15:0]       in_range;
+  logic [15:0]       ready_column;
+  logic [15:0]       passed;
+  logic [15:0]       pending;
+
+  // events of the packet state machine
+  logic              take_set;
+  logic              close_picture;
+  logic              claim;
+  logic              drop_outside;
+  logic              drop_malformed;
+  logic              packet_done;
+  logic              skip_columns;
+
+  // beat checks
+  logic [1:0]        expected_dest;
+  logic              expected_last;
+  logic              format_ok;
+  logic              luma_beat;
+  logic              write_phase;
+
+  // FIFO
+  assign accept = pix_tvalid && ready_q;
+  assign pix_tready = ready_q;
+  assign head_valid = beat_count != 2'd0;
+  assign head_data = beat_data[read_ptr];
+  assign head_dest = beat_dest[read_ptr];
+  assign head_user = beat_user[read_ptr];
+  assign head_last = beat_last[read_ptr];
+  assign count_next = beat_count + 2'(accept) - 2'(pop);
+
+  // The entry under the write pointer is free whenever ready_q is high, so it
+  // loads on ready_q alone and the pins see no enable logic.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (ready_q && write_ptr == 1'(e)) begin
+        beat_data[e] <= pix_tdata;
+        beat_dest[e] <= pix_tdest;
+        beat_user[e] <= pix_tuser;
+        beat_last[e] <= pix_tlast;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
+      beat_count <= 2'd0;
+      ready_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_ptr <= !write_ptr;
+      end
+      if (pop) begin
+        read_ptr <= !read_ptr;
+      end
+      beat_count <= count_next;
+      ready_q <= count_next != 2'd2 && state_next != OPEN;
+    end
+  end
+
+  // picture and register set
+  assign fill_pic = fill_taken - 2'd1;
+  assign cur_set = !fill_taken[0];
+  assign width = set_width[cur_set];
+  assign height = set_height[cur_set];
+  assign set_avail = commit_count != fill_taken;
+
+  assign pkt_stripe = pkt_user[14:9];
+  assign pkt_column = pkt_user[8:0];
+  assign slot = pkt_index[3:0];
+
+  // beat format
+  assign expected_dest = {beat_index[5], beat_index[0]};
+  assign expected_last = beat_index[5] && beat_index[0];
+  assign format_ok = head_dest == expected_dest && head_user == pkt_user && head_last == expected_last;
+  assign luma_beat = !beat_index[5];
+  assign write_phase = phase_odd ^ beat_index[0];
+
+  // packet state machine
+  always_comb begin
+    state_next = state;
+    pop = 1'b0;
+    take_set = 1'b0;
+    close_picture = 1'b0;
+    claim = 1'b0;
+    drop_outside = 1'b0;
+    drop_malformed = 1'b0;
+    packet_done = 1'b0;
+    skip_columns = 1'b0;
+    wr_valid = 2'b00;
+    field_valid = 1'b0;
+
+    case (state)
+      OPEN: begin
+        if (set_avail) begin
+          take_set = 1'b1;
+          state_next = IDLE;
+        end
+      end
+
+      IDLE: begin
+        if (head_valid) begin
+          state_next = PRODUCT;
+        end
+      end
+
+      PRODUCT: begin
+        state_next = ORDER;
+      end
+
+      ORDER: begin
+        state_next = DECIDE;
+      end
+
+      DECIDE: begin
+        if (outside) begin
+          drop_outside = 1'b1;
+          state_next = DROP;
+        end else if (earlier && !resync) begin
+          close_picture = 1'b1;
+          skip_columns = 1'b1;
+          state_next = OPEN;
+        end else begin
+          skip_columns = later && !resync;
+          state_next = CLAIM;
+        end
+      end
+
+      CLAIM: begin
+        if (slot_free && !(pend_valid && pend_slot == slot)) begin
+          claim = 1'b1;
+          state_next = LOAD;
+        end
+      end
+
+      LOAD: begin
+        if (head_valid) begin
+          if (!format_ok) begin
+            pop = 1'b1;
+            drop_malformed = 1'b1;
+            state_next = head_last ? IDLE : DROP;
+          end else if (luma_beat) begin
+            if (write_phase) begin
+              pop = 1'b1;
+              wr_valid[beat_index[0]] = 1'b1;
+            end
+          end else if (!pend_valid) begin
+            field_valid = 1'b1;
+            if (field_ready) begin
+              pop = 1'b1;
+              if (expected_last) begin
+                packet_done = 1'b1;
+                close_picture = final_column;
+                state_next = final_column ? OPEN : IDLE;
+              end
+            end
+          end
+        end
+      end
+
+      DROP: begin
+        if (head_valid) begin
+          pop = 1'b1;
+          if (head_last) begin
+            state_next = IDLE;
+          end
+        end
+      end
+
+      default: begin
+        state_next = OPEN;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= OPEN;
+      fill_taken <= 2'd0;
+      resync <= 1'b1;
+      expected <= '1;
+      pend_valid <= 1'b0;
+      pkt_drop <= 1'b0;
+      col_skip <= 1'b0;
+    end else begin
+      state <= state_next;
+      pkt_drop <= drop_outside || drop_malformed;
+      col_skip <= skip_columns;
+      if (take_set) begin
+        fill_taken <= fill_taken + 2'd1;
+        expected <= '0;
+      end
+      if (claim) begin
+        resync <= 1'b0;
+        expected <= pkt_index;
+      end
+      if (packet_done) begin
+        expected <= pkt_index + 14'd1;
+      end
+      if (close_picture) begin
+        expected <= '1;
+      end
+      if (packet_done) begin
+        pend_valid <= 1'b1;
+        pend_slot <= slot;
+      end else if (pend_valid && !field_busy) begin
+        pend_valid <= 1'b0;
+      end
+    end
+  end
+
+  // first-beat checks, one registered step at a time
+  assign column_index = product + {5'd0, pkt_column};
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      pkt_user <= head_user;
+    end
+    if (state == PRODUCT) begin
+      product <= 14'(pkt_stripe * width);
+      outside <= {pkt_stripe, 3'b000} >= height || pkt_column >= width;
+      final_column <= {1'b0, pkt_stripe, 3'b000} + 10'd8 >= {1'b0, height} && {1'b0, pkt_column} + 10'd1 == {1'b0, width};
+    end
+    if (state == ORDER) begin
+      pkt_index <= column_index;
+      earlier <= column_index < expected;
+      later <= column_index > expected;
+    end
+    if (claim) begin
+      beat_index <= 6'd0;
+    end
+    if (pop && state == LOAD && format_ok) begin
+      beat_index <= beat_index + 6'd1;
+    end
+  end
+
+  // A slot may take the packet once its column lies five columns or more
+  // behind the release point, or in an earlier picture.
+  assign slot_age = release_pic - tag_pic[slot];
+
+  always_ff @(posedge clk) begin
+    slot_free <= !tag_valid[slot] || slot_age == 2'd1 || slot_age == 2'd2 || (slot_age == 2'd0 && {tag_high[slot], slot} + 14'd5 <= release_index);
+  end
+
+  // Tags of pictures two back are cleared when a picture opens. Only the
+  // current and the previous picture can still be in use then, and the
+  // two-bit picture number would otherwise alias an old tag.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (!rst_n) begin
+        tag_valid[i] <= 1'b0;
+      end else if (take_set && fill_taken - tag_pic[i] >= 2'd2) begin
+        tag_valid[i] <= 1'b0;
+      end else if (claim && slot == 4'(i)) begin
+        tag_valid[i] <= 1'b1;
+      end else if (drop_malformed && slot == 4'(i)) begin
+        tag_valid[i] <= 1'b0;
+      end
+      if (claim && slot == 4'(i)) begin
+        tag_complete[i] <= 1'b0;
+        tag_pic[i] <= fill_pic;
+        tag_high[i] <= pkt_index[13:4];
+      end else if (pending[i] && !field_busy) begin
+        tag_complete[i] <= 1'b1;
+      end
+    end
+  end
+
+  // luma beat as four tiles, bank tc + 2 tr
+  always_comb begin
+    for (int tr = 0; tr < 2; tr++) begin
+      for (int tc = 0; tc < 2; tc++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            wr_tiles[tc + 2 * tr][32 * i + 8 * j +: 8] = head_data[64 * (4 * tr + i) + 8 * (4 * tc + j) +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  assign wr_addr = {beat_index[4:1], slot};
+  assign field_sel = beat_index[0];
+  assign field_slot = slot;
+  assign field_data = head_data;
+
+  // residency query
+  // The range holds at most nine columns, so its low index bits place it.
+  assign span = query_last[3:0] - query_first[3:0];
+  assign first_high = query_first[13:4];
+  assign next_high = first_high + 10'd1;
+  assign behind = {1'b0, expected} - {1'b0, query_first};
+  assign pic_lead = fill_pic - query_pic;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      offset[i] = 4'(i) - query_first[3:0];
+      in_range[i] = offset[i] <= span;
+      pending[i] = pend_valid && pend_slot == 4'(i);
+      ready_column[i] = tag_valid[i] && tag_complete[i] && tag_pic[i] == query_pic && tag_high[i] == (4'(i) < query_first[3:0] ? next_high : first_high);
+      if (pic_lead == 2'd0) begin
+        passed[i] = !behind[14] && (behind[13:4] != 10'd0 || offset[i] < behind[3:0]);
+      end else begin
+        passed[i] = pic_lead != 2'd3;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) query_last - query_first < 14'd16);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_resident <= 1'b0;
+      query_gone <= 1'b0;
+    end else begin
+      query_resident <= &(~in_range | ready_column);
+      query_gone <= |(in_range & ~ready_column & passed & ~pending);
+    end
+  end
 
 endmodule
