@@ -111,22 +111,11 @@ module mvr_scaler
   end
 
   // factor lookup
-  logic [14:0] factor [2];
-
   assign lookup_valid = step[1] | step[2];
   assign lookup_set = held.set;
   assign lookup_index = step[1] ? td_index[0] : td_index[1];
   assign lookup_busy[0] = (block_valid & !block.set) | (lookup_valid & !held.set);
   assign lookup_busy[1] = (block_valid & block.set) | (lookup_valid & held.set);
-
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      factor[0] <= lookup_factor;
-    end
-    if (step[2]) begin
-      factor[1] <= lookup_factor;
-    end
-  end
 
   function automatic logic [15:0] signed_clip(logic [19:0] size, logic minus);
     if (minus) begin
@@ -136,7 +125,6 @@ module mvr_scaler
   endfunction
 
   // multipliers, one for each vector
-  logic [12:0] dsf_magnitude [2];
   logic [22:0] product_low [2];
   logic [21:0] product_high [2];
   logic [6:0]  rounding [2];
@@ -151,11 +139,24 @@ module mvr_scaler
     logic [15:0] multiplicand;
     logic [12:0] multiplier;
     logic [16:0] dsf_rounded;
+    logic [12:0] dsf_magnitude;
 
     assign dsf_step = step[2 + vector];
     assign x_step = step[5 + vector];
-    assign multiplicand = dsf_step ? {1'b0, factor[vector]} : (x_step ? magnitude[vector][0] : magnitude[vector][1]);
-    assign multiplier = dsf_step ? {5'd0, tb_magnitude[vector]} : dsf_magnitude[vector];
+
+    // Operands are registered: first the factor and |tb|, then each
+    // component's magnitude with the scale factor.
+    always_ff @(posedge clk) begin
+      if (step[1 + vector]) begin
+        multiplicand <= {1'b0, lookup_factor};
+        multiplier <= {5'd0, tb_magnitude[vector]};
+      end else if (step[4 + vector]) begin
+        multiplicand <= magnitude[vector][0];
+        multiplier <= dsf_magnitude;
+      end else if (step[5 + vector]) begin
+        multiplicand <= magnitude[vector][1];
+      end
+    end
 
     // The sign travels with the product, because the next block's input is
     // taken before the last component of this one is rounded.
@@ -177,15 +178,13 @@ module mvr_scaler
     // which returns the component unchanged, since (256 |m| + 127) >> 8 = |m|.
     assign dsf_rounded = product[vector][22:6];
 
-    always_ff @(posedge clk) begin
-      if (step[4 + vector]) begin
-        if (td_zero[vector]) begin
-          dsf_magnitude[vector] <= 13'd256;
-        end else if (dsf_negative[vector]) begin
-          dsf_magnitude[vector] <= (dsf_rounded > 17'd4096) ? 13'd4096 : dsf_rounded[12:0];
-        end else begin
-          dsf_magnitude[vector] <= (dsf_rounded > 17'd4095) ? 13'd4095 : dsf_rounded[12:0];
-        end
+    always_comb begin
+      if (td_zero[vector]) begin
+        dsf_magnitude = 13'd256;
+      end else if (dsf_negative[vector]) begin
+        dsf_magnitude = (dsf_rounded > 17'd4096) ? 13'd4096 : dsf_rounded[12:0];
+      end else begin
+        dsf_magnitude = (dsf_rounded > 17'd4095) ? 13'd4095 : dsf_rounded[12:0];
       end
     end
 
