@@ -253,11 +253,20 @@ module mvr_desc_in
     end
   end
 
-  // column indices
+  // Column indices. A head outside the picture asks for one column, so that
+  // the query range stays well formed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_first <= 14'd0;
+      query_last <= 14'd0;
+    end else if (window_valid & !derived_valid) begin
+      query_first <= walk_base + {5'd0, col_lo};
+      query_last <= walk_base + {5'd0, head_in_picture ? col_hi : col_lo};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (window_valid & !derived_valid) begin
-      query_first <= walk_base + {5'd0, col_lo};
-      query_last <= walk_base + {5'd0, col_hi};
       head_index <= walk_base + {5'd0, head_x};
       slot_base <= walk_base[3:0];
     end

@@ -60,6 +60,11 @@ module mvr_scaler
   assign component[1][0] = block.mv1_x;
   assign component[1][1] = block.mv1_y;
 
+  // |td| - 1 addresses the factor table, which is ~td for a negative td
+  function automatic logic [6:0] table_index(logic [7:0] distance);
+    return distance[7] ? ~distance[6:0] : distance[6:0] - 7'd1;
+  endfunction
+
   // fields that pass the scaler unchanged
   typedef struct packed {
     logic [8:0] block_x;
@@ -78,7 +83,7 @@ module mvr_scaler
   } carried_t;
 
   logic        input_clk;
-  logic [6:0]  td_index [2];
+  logic [6:0]  td_index;
   logic        td_zero [2];
   logic        dsf_negative [2];
   logic [7:0]  tb_magnitude [2];
@@ -93,10 +98,10 @@ module mvr_scaler
     .gated_clk (input_clk)
   );
 
-  // |td| - 1 addresses the table, which is ~td for a negative td
+  // distances, signs and magnitudes
   always_ff @(posedge input_clk) begin
+    td_index <= table_index(td[1]);
     for (int vector = 0; vector < 2; vector++) begin
-      td_index[vector] <= td[vector][7] ? ~td[vector][6:0] : td[vector][6:0] - 7'd1;
       td_zero[vector] <= td[vector] == 8'd0;
       dsf_negative[vector] <= td[vector][7] ^ tb[vector][7];
       tb_magnitude[vector] <= tb[vector][7] ? 8'd0 - tb[vector] : tb[vector];
@@ -110,10 +115,24 @@ module mvr_scaler
               hops0: block.hops0, hops1: block.hops1, set: block.set, last: block.last, unrefined: block.unrefined};
   end
 
-  // factor lookup
-  assign lookup_valid = step[1] | step[2];
+  // factor lookup, driven from registers because the table's read mux is deep
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= block_valid | step[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_valid) begin
+      lookup_index <= table_index(td[0]);
+    end else if (step[1]) begin
+      lookup_index <= td_index;
+    end
+  end
+
   assign lookup_set = held.set;
-  assign lookup_index = step[1] ? td_index[0] : td_index[1];
   assign lookup_busy[0] = (block_valid & !block.set) | (lookup_valid & !held.set);
   assign lookup_busy[1] = (block_valid & block.set) | (lookup_valid & held.set);
 
