@@ -252,7 +252,11 @@ the fill by index, and the block would leave unrefined. With the number, the
 intake sees that its picture is ahead of the fill and waits. Two bits are
 enough because the columns in play belong to at most three pictures: those of
 the blocks still reading, the head's, and the fill's, which is at most one
-picture ahead of the head.
+picture ahead of the head. A slot that no later picture has used can still
+hold a tag from three pictures back, which would read as the next picture's
+tag, so the fill clears such tags whenever it starts a picture. Small
+pictures leave such slots behind: a picture of 4 x 8 blocks has four columns
+and uses slots 0 to 3 only.
 
 A hop whose displaced block leaves the window is clamped to the window's edge
 block and flagged. A search sample outside the window takes the nearest sample

@@ -62,14 +62,15 @@ module mvr_search_ctrl
   // cycles since the block arrived
   logic [21:1]        since;
 
-  // Dimensions are ordered forward x, forward y, backward x, backward y.
+  // Dimensions d are ordered forward x, forward y, backward x, backward y,
+  // and the window ends belong to axis d % 2.
   // step 1: region origins and window ends
   logic [3:0][14:0]   origin;
-  logic [3:0][8:0]    low_block;
-  logic [3:0][8:0]    high_block;
-  logic [3:0][3:0]    place_base;
-  logic [3:0][3:0]    low_place;
-  logic [3:0][3:0]    high_place;
+  logic [1:0][8:0]    low_block;
+  logic [1:0][8:0]    high_block;
+  logic [1:0][3:0]    place_base;
+  logic [1:0][3:0]    low_place;
+  logic [1:0][3:0]    high_place;
   logic               unrefined_1;
 
   // step 2: origin against the window
@@ -80,13 +81,13 @@ module mvr_search_ctrl
   logic [3:0]         high_out;
   logic [3:0]         edge_clamped;
   logic [3:0][4:0]    base_low_out;
-  logic [3:0][3:0]    high_low_out;
+  logic [1:0][3:0]    high_low_out;
   logic [3:0][3:0]    high_inside;
   logic [3:0][1:0]    origin_sample;
   logic [3:0]         origin_odd;
   logic [3:0][3:0]    origin_place;
-  logic [3:0][3:0]    low_place_2;
-  logic [3:0][3:0]    high_place_2;
+  logic [1:0][3:0]    low_place_2;
+  logic [1:0][3:0]    high_place_2;
   logic               unrefined_2;
 
   // step 3: region and first tile of each reference
@@ -126,14 +127,12 @@ module mvr_search_ctrl
       origin[1] <= region_origin(chain_block.mv0_y, chain_block.block_y);
       origin[2] <= region_origin(chain_block.mv1_x, chain_block.block_x);
       origin[3] <= region_origin(chain_block.mv1_y, chain_block.block_y);
-      for (int d = 0; d < 4; d += 2) begin
-        low_block[d] <= chain_block.col_lo;
-        high_block[d] <= chain_block.col_hi;
-        low_block[d + 1] <= chain_block.row_lo;
-        high_block[d + 1] <= chain_block.row_hi;
-        place_base[d] <= chain_block.slot_base;
-        place_base[d + 1] <= {chain_block.stripe[0], 3'b100};
-      end
+      low_block[0] <= chain_block.col_lo;
+      high_block[0] <= chain_block.col_hi;
+      low_block[1] <= chain_block.row_lo;
+      high_block[1] <= chain_block.row_hi;
+      place_base[0] <= chain_block.slot_base;
+      place_base[1] <= {chain_block.stripe[0], 3'b100};
       unrefined_1 <= chain_block.unrefined;
     end
   end
@@ -141,12 +140,14 @@ module mvr_search_ctrl
   // Column c lies in slot slot_base + c, and block row r in band
   // r - 8 stripe + 4, both modulo 16.
   always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      low_place[a] = place_base[a] + low_block[a][3:0];
+      high_place[a] = place_base[a] + high_block[a][3:0];
+    end
     for (int d = 0; d < 4; d++) begin
-      low_place[d] = place_base[d] + low_block[d][3:0];
-      high_place[d] = place_base[d] + high_block[d][3:0];
-      to_low[d] = {origin[d][14], origin[d]} - {4'd0, low_block[d], 3'b000};
-      to_high[d] = {4'd0, high_block[d], 3'b111} - {origin[d][14], origin[d]};
-      tile_to_high[d] = {4'd0, high_block[d], 3'b111} - {origin[d][14], origin[d][14:2], 2'b00};
+      to_low[d] = {origin[d][14], origin[d]} - {4'd0, low_block[d % 2], 3'b000};
+      to_high[d] = {4'd0, high_block[d % 2], 3'b111} - {origin[d][14], origin[d]};
+      tile_to_high[d] = {4'd0, high_block[d % 2], 3'b111} - {origin[d][14], origin[d][14:2], 2'b00};
     end
   end
 
@@ -158,13 +159,15 @@ module mvr_search_ctrl
         high_out[d] <= to_high[d][15];
         edge_clamped[d] <= to_low[d][15] || signed'(to_high[d]) < 16'sd9;
         base_low_out[d] <= signed'(to_low[d]) < -16'sd10 ? -5'sd10 : to_low[d][4:0];
-        high_low_out[d] <= high_block[d] == low_block[d] ? 4'd7 : 4'd15;
         high_inside[d] <= tile_to_high[d][15:4] != 12'd0 ? 4'd15 : tile_to_high[d][3:0];
         origin_sample[d] <= origin[d][1:0];
         origin_odd[d] <= origin[d][2];
-        origin_place[d] <= place_base[d] + origin[d][6:3];
-        low_place_2[d] <= low_place[d];
-        high_place_2[d] <= high_place[d];
+        origin_place[d] <= place_base[d % 2] + origin[d][6:3];
+      end
+      for (int a = 0; a < 2; a++) begin
+        high_low_out[a] <= high_block[a] == low_block[a] ? 4'd7 : 4'd15;
+        low_place_2[a] <= low_place[a];
+        high_place_2[a] <= high_place[a];
       end
       unrefined_2 <= unrefined_1;
     end
@@ -176,14 +179,14 @@ module mvr_search_ctrl
       for (int d = 0; d < 4; d++) begin
         if (low_out[d]) begin
           base[d] <= base_low_out[d];
-          high[d] <= high_low_out[d];
+          high[d] <= high_low_out[d % 2];
           odd[d] <= 1'b0;
-          place[d] <= low_place_2[d];
+          place[d] <= low_place_2[d % 2];
         end else if (high_out[d]) begin
           base[d] <= 5'd3;
           high[d] <= 4'd3;
           odd[d] <= 1'b1;
-          place[d] <= high_place_2[d];
+          place[d] <= high_place_2[d % 2];
         end else begin
           base[d] <= {3'b000, origin_sample[d]};
           high[d] <= high_inside[d];

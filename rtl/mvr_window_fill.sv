@@ -370,14 +370,14 @@ module mvr_window_fill (
     slot_free <= !tag_valid[slot] || slot_age == 2'd1 || slot_age == 2'd2 || (slot_age == 2'd0 && {tag_high[slot], slot} + 14'd5 <= release_index);
   end
 
-  // Tags of pictures two back are cleared when a picture opens. Only the
-  // current and the previous picture can still be in use then, and the
-  // two-bit picture number would otherwise alias an old tag.
+  // Tags three pictures back are cleared when a picture opens, because the
+  // two-bit picture number would make them look like the next picture's.
+  // Blocks of the two pictures before the new one may still read their tiles.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (!rst_n) begin
         tag_valid[i] <= 1'b0;
-      end else if (take_set && fill_taken - tag_pic[i] >= 2'd2) begin
+      end else if (take_set && fill_taken - tag_pic[i] == 2'd3) begin
         tag_valid[i] <= 1'b0;
       end else if (claim && slot == 4'(i)) begin
         tag_valid[i] <= 1'b1;
