@@ -377,8 +377,9 @@ module mvr_desc_in
 
   // Release point candidates. The head counts from the moment its index is
   // known, and a head that starts a picture releases the whole picture before.
-  // With an empty queue the last head stays, which is the last block to leave.
-  // Until the first head the point stays at column 0 of picture 0.
+  // A head that passes through leaves the most recently admitted block in its
+  // place, so with an empty queue the point is that block. Until the first
+  // head the point stays at column 0 of picture 0.
   typedef struct packed {
     logic        valid;
     logic [1:0]  pic;
@@ -402,11 +403,22 @@ module mvr_desc_in
   endfunction
 
   point_t head_point;
+  point_t admitted_point;
   point_t reading [READING_SLOTS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      admitted_point <= '0;
+    end else if (admit) begin
+      admitted_point <= head_point;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       head_point <= '0;
+    end else if (pass) begin
+      head_point <= admitted_point;
     end else if (head_valid & !pic_open) begin
       head_point <= '{valid: 1'b1, pic: pic_number, index: 14'd0};
     end else if (window_valid & !derived_valid & head_in_picture) begin
