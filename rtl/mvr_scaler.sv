@@ -1,8 +1,8 @@
 // Temporal scaling of both vectors of a block, bit for bit as HEVC does it.
 // Each vector has its own multiplier, which forms the product for its
 // distance scale factor first and then those for its x and y components. A
-// multiply takes two cycles, one for two partial products and one to add them
-// with the rounding constant. The two factor lookups share the read port of
+// multiply takes two cycles, one for three partial products and one to add
+// them with the rounding constant. The two factor lookups share the read port of
 // the registers, vector 0 in the cycle after the block arrives and vector 1 in
 // the next.
 module mvr_scaler
@@ -144,8 +144,9 @@ module mvr_scaler
   endfunction
 
   // multipliers, one for each vector
-  logic [22:0] product_low [2];
-  logic [21:0] product_high [2];
+  logic [20:0] product_low [2];
+  logic [19:0] product_middle [2];
+  logic [19:0] product_high [2];
   logic [6:0]  rounding [2];
   logic        partial_minus [2];
   logic [28:0] product [2];
@@ -180,15 +181,17 @@ module mvr_scaler
     // The sign travels with the product, because the next block's input is
     // taken before the last component of this one is rounded.
     always_ff @(posedge clk) begin
-      product_low[vector] <= multiplicand * multiplier[6:0];
-      product_high[vector] <= multiplicand * multiplier[12:7];
+      product_low[vector] <= multiplicand * multiplier[4:0];
+      product_middle[vector] <= multiplicand * multiplier[8:5];
+      product_high[vector] <= multiplicand * multiplier[12:9];
       rounding[vector] <= dsf_step ? (dsf_negative[vector] ? 7'd31 : 7'd32) : 7'd127;
       partial_minus[vector] <= (x_step ? negative[vector][0] : negative[vector][1])
                              ^ (dsf_negative[vector] & !td_zero[vector]);
     end
 
     always_ff @(posedge clk) begin
-      product[vector] <= {6'd0, product_low[vector]} + {product_high[vector], 7'd0} + {22'd0, rounding[vector]};
+      product[vector] <= {8'd0, product_low[vector]} + {4'd0, product_middle[vector], 5'd0}
+                       + {product_high[vector], 9'd0} + {22'd0, rounding[vector]};
       product_minus[vector] <= partial_minus[vector];
     end
 
