@@ -540,8 +540,9 @@ taken at least as many sets as the commit count and no admitted block of that
 set is still before the scaler's factor lookup.
 
 The factor table is read through one port of ``mvr_regs``: the scaler gives the
-set and \|td\| and gets the 15-bit magnitude back in the same cycle, and
-registers it.
+set and \|td\| - 1 from registers and gets the 15-bit magnitude back in the
+same cycle, and registers it. APB reads of the table use the same port in
+cycles without a lookup.
 
 ``mvr_regs`` gives both sets' WIDTH, HEIGHT and MAX_HOPS to the fill and the
 intake, which select their own set. The counts are two bits wide and compared
