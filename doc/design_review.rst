@@ -95,7 +95,8 @@ that covers each case.
    * - DR11
      - Flops behind a closed clock gate missed the synchronous reset
      - Minor
-     - Clock gates are held open during reset
+     - No register behind a clock gate takes a reset, and a gate that
+       serves one must be held open during reset
      - ``resets`` from a random start state, and the four-state reset
        simulation
    * - DR12

@@ -534,9 +534,11 @@ APB handshake are reset together whichever reset is asserted.
    * - ``rst_n`` low
      - Queues, pipeline, ring tags, STATUS, CTRL and the set state are cleared.
        ``desc_tready``, ``pix_tready`` and ``vec_tvalid`` are low. Blocks in
-       flight are lost. An APB transfer in progress, or one that starts while
-       the core is in reset, completes with PSLVERR and no effect. The set
-       registers keep their contents, but no set is committed
+       flight are lost. An APB transfer that starts while the core is in
+       reset completes with PSLVERR and no effect. One in progress when
+       ``rst_n`` falls completes with PSLVERR, and a write to a set register
+       may or may not have taken effect. The set registers keep their
+       contents, but no set is committed
    * - ``presetn`` low
      - The APB front end and the core end of the handshake are cleared. Core
        processing and its registers are not disturbed. A write that had

@@ -100,9 +100,13 @@ of the slot, and reading one reference while the other is written gives each
 reference four cycles of each kind. With LANES = 16 the slot would be four
 cycles long, and the reads alone would fill it.
 
-The cell count at LANES = 8 comes from the first synthesis. If it is off the
-estimate of about 50,000 cells, the planned size in the documents is
-corrected, and no logic is added or removed to meet the estimate.
+The cell count at LANES = 8 comes from the first synthesis. The first
+synthesis of the whole RTL, with every register kept, gave 61,482 cells and
+17,837 registers before scan and layout repair, 23% over the estimate of
+about 50,000. The two aligners are the largest part (about 25,600 cells),
+then the register sets with their factor tables (6,650) and the window fill
+(6,032). The planned size is therefore about 62,000 cells, and nothing was
+added or removed to meet the estimate.
 
 Block slot and schedule
 -----------------------
@@ -623,8 +627,11 @@ and released synchronously. Every other flop takes the reset synchronously,
 because ASAP7's scan flops have no asynchronous reset. Each domain's reset is
 also passed through a plain two-flop synchronizer into the other domain, so
 assertion and release are both synchronous there, and the APB handshake's two
-ends are always reset together. Clock gates are held open during reset, so
-gated flops see it too. ``scan_mode`` holds the internal resets inactive during
+ends are always reset together. No register behind a clock gate takes a
+reset: the gates serve the factor tables, which must survive a core reset,
+and data holding registers whose contents are qualified by reset flops. A
+gate that one day serves a register with a reset must be held open during
+reset, so that the register sees it. ``scan_mode`` holds the internal resets inactive during
 shift.
 
 The crossings are the APB request and acknowledge toggles (two-flop
