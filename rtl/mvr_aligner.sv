@@ -47,7 +47,8 @@ module mvr_aligner #(
   logic [1:0]               region_row_odd;
   logic                     store_col_odd;
   logic                     store_row_odd;
-  region_t                  stream_region;
+  logic [4:0]               stream_row_base;
+  logic [3:0]               stream_row_high;
   region_t                  head_region;
 
   // patch: top rows by block parity, bottom rows shared
@@ -59,12 +60,14 @@ module mvr_aligner #(
   logic                     stream_parity;
   logic [3:0]               stream_row;
   logic [3:0]               stream_index;
+  logic [9:0][3:0]          stream_columns;
   logic [12:0][12:0][7:0]   stream_patch;
   logic [12:0][7:0]         stream_samples;
   logic [9:0][7:0]          stream_out;
 
   // path B, rows 0 and 1
   logic [3:0]               head_index;
+  logic [9:0][3:0]          head_columns;
   logic [12:0][7:0]         head_samples;
   logic [9:0][7:0]          head_out;
   logic [9:0][7:0]          held_row;
@@ -98,7 +101,8 @@ module mvr_aligner #(
   assign store_col_odd = region_col_odd[store_parity];
   assign store_row_odd = region_row_odd[store_parity];
   assign head_region = region[parity];
-  assign stream_region = region[stream_parity];
+  assign stream_row_base = region[stream_parity].row_base;
+  assign stream_row_high = region[stream_parity].row_high;
 
   // Read data as an 8x8 group in patch order. Bank b holds the tile whose
   // column and row parities are b[0] and b[1], so a patch that starts on an
@@ -138,15 +142,17 @@ module mvr_aligner #(
     end
   end
 
-  // path A: patch row of region row r, one cycle ahead
+  // path A: patch row of region row r, one cycle ahead, and the patch
+  // columns of the block's region
   always_ff @(posedge clk) begin
     if (since[STREAM_DELAY - 2]) begin
       stream_parity <= parity;
       stream_row <= 4'd2;
       stream_index <= patch_index(head_region.row_base, 4'd2, head_region.row_high);
+      stream_columns <= head_columns;
     end else begin
       stream_row <= stream_row + 4'd1;
-      stream_index <= patch_index(stream_region.row_base, stream_row + 4'd1, stream_region.row_high);
+      stream_index <= patch_index(stream_row_base, stream_row + 4'd1, stream_row_high);
     end
   end
 
@@ -155,17 +161,23 @@ module mvr_aligner #(
 
   always_comb begin
     for (int j = 0; j < 10; j++) begin
-      stream_out[j] = stream_samples[patch_index(stream_region.col_base, 4'(j), stream_region.col_high)];
+      stream_out[j] = stream_samples[stream_columns[j]];
     end
   end
 
-  // path B: region rows 0 and 1, both in the top rows
-  assign head_index = patch_index(head_region.row_base, 4'(since[STREAM_DELAY - 1]), head_region.row_high);
+  // path B: region rows 0 and 1, both in the top rows, indexes one cycle ahead
+  always_ff @(posedge clk) begin
+    head_index <= patch_index(head_region.row_base, 4'(since[STREAM_DELAY - 2]), head_region.row_high);
+    for (int j = 0; j < 10; j++) begin
+      head_columns[j] <= patch_index(head_region.col_base, 4'(j), head_region.col_high);
+    end
+  end
+
   assign head_samples = top[parity][head_index[2:0]];
 
   always_comb begin
     for (int j = 0; j < 10; j++) begin
-      head_out[j] = head_samples[patch_index(head_region.col_base, 4'(j), head_region.col_high)];
+      head_out[j] = head_samples[head_columns[j]];
     end
   end
 

@@ -4,7 +4,8 @@
 // Requests are registered next to the banks, and read data is registered in
 // the second cycle after the request. The two banks of a pair share one write
 // register, since the fill writes one reference at a time and a bank takes
-// its data at the edge that loads the next beat.
+// its data at the edge that loads the next beat. Address and write data load
+// in every cycle, which keeps the fill's write decision off their enables.
 module mvr_window_cache (
   input  logic                clk,
   input  logic                rst_n,
@@ -50,18 +51,12 @@ module mvr_window_cache (
       bank_ce[r] <= rd_valid[r] || wr_valid[r];
       bank_we[r] <= wr_valid[r];
       for (int b = 0; b < 4; b++) begin
-        if (rd_valid[r]) begin
-          bank_addr[r][b] <= rd_addr[r][b];
-        end else if (wr_valid[r]) begin
-          bank_addr[r][b] <= wr_addr;
-        end
+        bank_addr[r][b] <= rd_valid[r] ? rd_addr[r][b] : wr_addr;
       end
       read_done[r] <= rd_valid[r];
       read_data[r] <= read_done[r];
     end
-    if (wr_valid != 2'b00) begin
-      bank_wdata <= wr_tiles;
-    end
+    bank_wdata <= wr_tiles;
   end
 
   // Read data is unknown after a cycle with chip enable low, so it is taken

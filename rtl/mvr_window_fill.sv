@@ -72,19 +72,17 @@ module mvr_window_fill (
   logic              read_ptr;
   logic [1:0]        beat_count;
   logic [1:0]        count_next;
-  logic              ready_q;
+  logic              holding;
   logic              accept;
   logic              pop;
 
   logic              head_valid;
   logic [511:0]      head_data;
-  logic [1:0]        head_dest;
   logic [14:0]       head_user;
   logic              head_last;
 
-  // current picture
+  // current picture and the size from its register set
   logic [1:0]        fill_pic;
-  logic              cur_set;
   logic [8:0]        width;
   logic [8:0]        height;
   logic              set_avail;
@@ -141,25 +139,27 @@ module mvr_window_fill (
   // beat checks
   logic [1:0]        expected_dest;
   logic              expected_last;
+  logic [1:0]        entry_ok;
   logic              format_ok;
   logic              luma_beat;
   logic              write_phase;
 
   // FIFO
-  assign accept = pix_tvalid && ready_q;
-  assign pix_tready = ready_q;
+  // The register holds the inverse of pix_tready, so that the flop's
+  // inverting output drives the pin directly.
+  assign pix_tready = !holding;
+  assign accept = pix_tvalid && pix_tready;
   assign head_valid = beat_count != 2'd0;
   assign head_data = beat_data[read_ptr];
-  assign head_dest = beat_dest[read_ptr];
   assign head_user = beat_user[read_ptr];
   assign head_last = beat_last[read_ptr];
   assign count_next = beat_count + 2'(accept) - 2'(pop);
 
-  // The entry under the write pointer is free whenever ready_q is high, so it
-  // loads on ready_q alone and the pins see no enable logic.
+  // The entry under the write pointer is free whenever pix_tready is high, so
+  // it loads on pix_tready alone and the pins see no enable logic.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (ready_q && write_ptr == 1'(e)) begin
+      if (pix_tready && write_ptr == 1'(e)) begin
         beat_data[e] <= pix_tdata;
         beat_dest[e] <= pix_tdest;
         beat_user[e] <= pix_tuser;
@@ -173,7 +173,7 @@ module mvr_window_fill (
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       beat_count <= 2'd0;
-      ready_q <= 1'b0;
+      holding <= 1'b1;
     end else begin
       if (accept) begin
         write_ptr <= !write_ptr;
@@ -182,15 +182,11 @@ module mvr_window_fill (
         read_ptr <= !read_ptr;
       end
       beat_count <= count_next;
-      ready_q <= count_next != 2'd2 && state_next != OPEN;
+      holding <= count_next == 2'd2 || state_next == OPEN;
     end
   end
 
-  // picture and register set
-  assign fill_pic = fill_taken - 2'd1;
-  assign cur_set = !fill_taken[0];
-  assign width = set_width[cur_set];
-  assign height = set_height[cur_set];
+  // register set
   assign set_avail = commit_count != fill_taken;
 
   assign pkt_stripe = pkt_user[14:9];
@@ -200,7 +196,15 @@ module mvr_window_fill (
   // beat format
   assign expected_dest = {beat_index[5], beat_index[0]};
   assign expected_last = beat_index[5] && beat_index[0];
-  assign format_ok = head_dest == expected_dest && head_user == pkt_user && head_last == expected_last;
+  // Each entry is checked on its own and the read pointer picks a result,
+  // which keeps the wide head multiplexer off the write enables.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_ok[e] = beat_dest[e] == expected_dest && beat_user[e] == pkt_user && beat_last[e] == expected_last;
+    end
+  end
+
+  assign format_ok = entry_ok[read_ptr];
   assign luma_beat = !beat_index[5];
   assign write_phase = phase_odd ^ beat_index[0];
 
@@ -305,6 +309,7 @@ module mvr_window_fill (
     if (!rst_n) begin
       state <= OPEN;
       fill_taken <= 2'd0;
+      fill_pic <= 2'd3;
       resync <= 1'b1;
       expected <= '1;
       pend_valid <= 1'b0;
@@ -316,6 +321,7 @@ module mvr_window_fill (
       col_skip <= skip_columns;
       if (take_set) begin
         fill_taken <= fill_taken + 2'd1;
+        fill_pic <= fill_taken;
         expected <= '0;
       end
       if (claim) begin
@@ -334,6 +340,15 @@ module mvr_window_fill (
       end else if (pend_valid && !field_busy) begin
         pend_valid <= 1'b0;
       end
+    end
+  end
+
+  // The set taken now is bit 0 of the new count less one, which is bit 0 of
+  // the old count.
+  always_ff @(posedge clk) begin
+    if (take_set) begin
+      width <= set_width[fill_taken[0]];
+      height <= set_height[fill_taken[0]];
     end
   end
 
