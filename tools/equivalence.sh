@@ -28,6 +28,13 @@ done
 gatesyn ref --top mvr "${lib_args[@]}" --remove-port scan_out --threads "$threads" \
   --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $rtl > "$work/ref.log" 2>&1
 
+# Where the RTL leaves a value open (an x, an undriven net, a full or parallel case), the netlist may
+# take any value there.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/ref/findings.txt"; then
+  golden_x=dont_care
+fi
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['ref/ref.v', 'ref/ref.v.boxes']
@@ -36,7 +43,7 @@ verilog_design1_top: 'mvr'
 verilog_design2_top: 'mvr'
 liberty_files: [$(IFS=,; echo "${lib_list[*]}")]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
