@@ -1,0 +1,134 @@
+# Flow of mvr from RTL through placement, for the top Makefile or `make -f flow/flow.mk TARGET`.
+# Each stage runs again only when the content of its inputs changes: its key is a hash of its own
+# inputs and the key of the stage before it.
+
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(project)/tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+CELL_VT ?= LVT
+PYTHON ?= python3
+
+RTL_FILES ?= $(addprefix $(project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(project)/design.json"))["files"]))' 2>/dev/null))
+
+work := $(project)/build/flow
+keys := $(work)/keys
+synth_dir := $(work)/synth
+orfs_work := $(work)/orfs
+results := $(orfs_work)/results/asap7/mvr/base
+reports := $(work)/reports
+netlist := $(synth_dir)/mvr.v
+
+# cells barred in layout: the small cells crowd the routes, the x4 flops have no scan twin, and no new
+# clock gates come in after synthesis
+layout_dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+
+orfs_make := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(project)/flow/config.mk \
+  WORK_HOME=$(orfs_work) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  MVR_NETLIST=$(netlist) ASAP7_USE_VT="$(CELL_VT)" DONT_USE_CELLS="$(layout_dont_use)"
+orfs := cd $(project) && $(orfs_make)
+
+settings := $(TOOL_VERSIONS) | $(CELL_VT) $(FLOW_THREADS) $(SYNTH_EFFORT) | $(layout_dont_use)
+
+# $(call key,stage,input files,previous stage)
+define key
+$(keys)/$(1): $(if $(3),$(keys)/$(3)) FORCE
+	@mkdir -p $(keys)
+	@{ echo '$(settings)'; cd $(project) && sha256sum $(2) $(if $(3),$(keys)/$(3)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(eval $(call key,synth,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/mvr_func.sdc constraints/mvr_common.sdc))
+$(netlist): $(keys)/synth
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
+	rm -rf $(synth_dir) && mkdir -p $(synth_dir)
+	$(call synthesize,$(RTL_FILES),$(project)/constraints/mvr_func.sdc,$(synth_dir),$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))
+
+# layout stages, each an OpenROAD-flow-scripts step
+# $(call step,stage,steps to run,own inputs,previous stage)
+define step
+$(eval $(call key,$(1),$(3) $(project)/flow/config.mk,$(4)))
+$(results)/$(1).odb: $(keys)/$(1) $(if $(filter synth,$(4)),$(netlist),$(results)/$(4).odb)
+	$(orfs) $(2)
+endef
+
+$(eval $(call step,1_synth,do-yosys do-1_synth,,synth))
+$(eval $(call step,2_1_floorplan,do-2_1_floorplan,flow/floorplan.tcl flow/scan_swap.tcl,1_synth))
+$(eval $(call step,2_2_floorplan_macro,do-2_2_floorplan_macro,flow/macro_place.tcl,2_1_floorplan))
+$(eval $(call step,2_3_floorplan_tapcell,do-2_3_floorplan_tapcell,,2_2_floorplan_macro))
+$(eval $(call step,2_4_floorplan_pdn,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,flow/pdn.tcl,2_3_floorplan_tapcell))
+$(eval $(call step,3_1_place_gp_skip_io,do-3_1_place_gp_skip_io,flow/scan_stitch.tcl flow/scan_trace.tcl,2_4_floorplan_pdn))
+$(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl,3_1_place_gp_skip_io))
+$(eval $(call step,3_3_place_gp,do-3_3_place_gp,,3_2_place_iop))
+$(eval $(call step,3_4_place_resized,do-3_4_place_resized,,3_3_place_gp))
+$(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_repair.tcl,3_4_place_resized))
+
+# DEF, netlist and timing of a stage
+# $(call views,stage,constraints)
+define views
+$(eval $(call key,views_$(1),flow/views.tcl,$(1)))
+$(work)/$(1)/mvr.def: $(keys)/views_$(1) $(results)/$(1).odb
+	mkdir -p $(work)/$(1)
+	cd $(project) && VIEWS_STAGE=$(1) VIEWS_SDC=$(2) VIEWS_DIR=$(work)/$(1) \
+	  $(orfs_make) run RUN_SCRIPT=$(project)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1) > /dev/null
+endef
+
+$(eval $(call views,3_3_place_gp,2_floorplan.sdc))
+$(eval $(call views,3_5_place_dp,3_place.sdc))
+
+# CI: the flow through global placement, its checks, and the equivalence of its netlist with the RTL
+ci_stage := 3_3_place_gp
+
+# $(call check,stage,constraints,legal placement)
+check = cd $(project) && CHECK_DB=$(results)/$(1).odb CHECK_SDC=$(2) CHECK_LEGAL=$(3) \
+  CHECK_REPORT=$(reports)/check_$(1)_$(basename $(notdir $(2))).txt \
+  $(orfs_make) run RUN_SCRIPT=$(project)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=check_$(1)_$(basename $(notdir $(2))) \
+  > /dev/null 2>&1 || { cat $(reports)/check_$(1)_$(basename $(notdir $(2))).txt; exit 1; }
+
+floorplan_check = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(work)/$(1)/mvr.def CHECK_NETLIST=$(netlist) \
+  CHECK_REPORT=$(reports)/floorplan_$(1).txt openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+.PHONY: ci-flow flow-checks flow-floorplan-check flow-eqcheck
+ci-flow: flow-checks flow-floorplan-check flow-eqcheck
+
+flow-checks: $(work)/$(ci_stage)/mvr.def
+	mkdir -p $(reports)
+	$(call check,$(ci_stage),constraints/mvr_func.sdc,0)
+	$(call check,$(ci_stage),constraints/mvr_shift.sdc,0)
+
+flow-floorplan-check: $(work)/$(ci_stage)/mvr.def
+	mkdir -p $(reports)
+	$(call floorplan_check,$(ci_stage))
+
+flow-eqcheck: $(work)/$(ci_stage)/mvr.def
+	$(call equivalence,$(RTL_FILES),$(work)/$(ci_stage)/mvr_noscan.v,$(synth_dir),$(work)/eqcheck,$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))
+
+# sign-off's early check of the constraints and taps on the placed DEF
+flow-early: $(work)/$(ci_stage)/mvr.def
+	cd $(project) && signoff run signoff/mvr.toml --early $(work)/$(ci_stage)/mvr.def --out build/signoff-early
+
+# congestion and timing of the placed design over global routes
+$(eval $(call key,congestion,flow/congestion.tcl,views_3_5_place_dp))
+$(work)/3_5_place_dp/congestion.rpt: $(keys)/congestion $(work)/3_5_place_dp/mvr.def
+	cd $(project) && VIEWS_DIR=$(work)/3_5_place_dp $(orfs_make) run RUN_SCRIPT=$(project)/flow/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion > /dev/null
+
+# picture of the placed design
+$(work)/3_5_place_dp/placement.png: $(work)/3_5_place_dp/mvr.def
+	cd $(project) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_init -exit flow/picture.tcl > /dev/null
+
+.PHONY: flow-synth flow-floorplan flow-place flow-congestion flow-picture flow-early flow-clean
+flow-synth: $(netlist)
+flow-floorplan: $(results)/2_4_floorplan_pdn.odb
+flow-place: $(work)/3_5_place_dp/mvr.def
+flow-congestion: $(work)/3_5_place_dp/congestion.rpt
+flow-picture: $(work)/3_5_place_dp/placement.png
+flow-clean:
+	rm -rf $(work)

@@ -1,0 +1,107 @@
+# Macro placement. The eight luma banks stand upright in one row along the west side, as four facing
+# pairs: bank i of the forward reference (mirrored, pins east) and bank i of the backward reference
+# (pins west) share a vertical channel that holds the tile registers of both and the write data they
+# share. The two vector-field macros face each other in the north-east, under the descriptor pins and
+# beside the chain unit. Macros keep the manufacturable orientations (R0, MX, MY, R180) only.
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc signal_pins {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# luma banks by name
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {ref([01])_bank} $name -> ref] || ![regexp {\[(\d+)\]} $name -> bank]} {
+    utl::error FLW 920 "Macro placement: cannot tell reference and bank of [$inst getName]."
+  }
+  dict set banks $ref $bank $inst
+}
+foreach ref {0 1} {
+  if {![dict exists $banks $ref] || [lsort [dict keys [dict get $banks $ref]]] ne {0 1 2 3}} {
+    utl::error FLW 921 "Macro placement: expected banks 0 to 3 of each reference."
+  }
+}
+
+# field macros by name
+set fields {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32" && [regexp {field([01])} [$inst getName] -> field]} {
+    dict set fields $field $inst
+  }
+}
+if {[lsort [dict keys $fields]] ne {0 1}} {
+  utl::error FLW 922 "Macro placement: expected u_field0 and u_field1."
+}
+
+# Channel width. Every signal pin on the two facing edges reaches its register across the channel on one
+# vertical track (M3, M5 and M7 together), and 30% of those tracks stay for the registers' own wiring
+# and the supply straps.
+set tracks_per_um 0.0
+foreach layer {M3 M5 M7} {
+  set tracks_per_um [expr {$tracks_per_um + double($dbu) / [[$tech findLayer $layer] getPitch]}]
+}
+proc channel_width {pins tracks_per_um} {
+  set site 0.054
+  expr {$site * ceil($pins / ($tracks_per_um * 0.7) / $site)}
+}
+set luma [dict get $banks 0 0]
+lassign [macro_size $luma] luma_width luma_height
+set luma_channel [channel_width [expr {2 * [signal_pins $luma]}] $tracks_per_um]
+set field [dict get $fields 0]
+lassign [macro_size $field] field_width field_height
+set field_channel [channel_width [expr {2 * [signal_pins $field]}] $tracks_per_um]
+
+# The window-stream intake registers fill the strip between the west pins and the first pair. Pairs stand
+# back to back with room for one row halo on each side.
+set west_strip 10.0
+set pair_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
+set row_bottom [expr {$core_bottom + ($core_top - $core_bottom - $luma_height) / 2}]
+set pair_pitch [expr {2 * $luma_width + $luma_channel + $pair_gap}]
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# luma row
+for {set bank 0} {$bank < 4} {incr bank} {
+  set x [expr {$core_left + $west_strip + $bank * $pair_pitch}]
+  place [dict get $banks 0 $bank] $x $row_bottom MY
+  place [dict get $banks 1 $bank] [expr {$x + $luma_width + $luma_channel}] $row_bottom R0
+}
+set row_right [expr {$core_left + $west_strip + 4 * $pair_pitch - $pair_gap}]
+
+# field pair, centred in the region east of the row and under the north edge
+set field_pair [expr {2 * $field_width + $field_channel}]
+set field_left [expr {($row_right + $core_right - $field_pair) / 2}]
+set field_bottom [expr {$core_top - 4.0 - $field_height}]
+place [dict get $fields 0] $field_left $field_bottom MY
+place [dict get $fields 1] [expr {$field_left + $field_width + $field_channel}] $field_bottom R0
+
+utl::info FLW 923 [format "Macros: luma channels %.2f um, pair pitch %.2f um, row from x %.2f to %.2f at y %.2f; field channel %.2f um at x %.2f." \
+  $luma_channel $pair_pitch [expr {$core_left + $west_strip}] $row_right $row_bottom $field_channel $field_left]

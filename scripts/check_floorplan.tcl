@@ -1,0 +1,274 @@
+# Holds a placed DEF and the flow settings to the floorplan and scan targets of the specification.
+# openroad -no_init -exit scripts/check_floorplan.tcl, from the project root, with PLATFORM_DIR,
+# CHECK_DEF (placed design), CHECK_NETLIST (synthesized netlist) and CHECK_REPORT set.
+
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+}
+
+# flow settings
+set settings {}
+set config [open flow/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
+  read_lef $lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def $::env(CHECK_DEF)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# outline: exactly twice as wide as tall, die and core
+foreach {name box} [list die $die core $core] {
+  if {[$box dx] != 2 * [$box dy]} {
+    fail "outline: the $name is [um [$box dx]] x [um [$box dy]] um, not 2:1"
+  }
+}
+
+# starting utilization: synthesized cells and macros over the core
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set cell_area 0.0
+set netlist [open $::env(CHECK_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*(\w+_ASAP7_75t_\w+)\s} $line -> cell] && [set master [$db findMaster $cell]] ne "NULL"} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+close $netlist
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set target [dict get $settings FLOORPLAN_UTILIZATION]
+if {abs($utilization - $target) > 0.005} {
+  fail [format "utilization: %.1f%% at the start, against %.1f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
+}
+
+# macros: upright orientations, the luma pairs facing across their channels, the field pair in the
+# north-east
+set luma {}
+set field {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ {}} [$inst getName]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    fail "macro $name: orientation [$inst getOrient]"
+  }
+  if {$master eq "fakeram_256x128" && [regexp {ref([01])_bank} $name -> ref] && [regexp {\[(\d+)\]} $name -> bank]} {
+    dict set luma $bank $ref $inst
+  } elseif {$master eq "fakeram7_256x32" && [regexp {field([01])} $name -> number]} {
+    dict set field $number $inst
+  } else {
+    fail "macro $name: not one of the planned macros"
+  }
+}
+set row_bottom {}
+foreach bank {0 1 2 3} {
+  if {![dict exists $luma $bank 0] || ![dict exists $luma $bank 1]} {
+    fail "macros: luma bank $bank lacks a reference"
+    continue
+  }
+  set forward [dict get $luma $bank 0]
+  set backward [dict get $luma $bank 1]
+  if {[$forward getOrient] ne "MY" || [$backward getOrient] ne "R0"} {
+    fail "macros: bank $bank is [$forward getOrient] and [$backward getOrient], not MY and R0 facing each other"
+  }
+  if {[[$forward getBBox] xMax] >= [[$backward getBBox] xMin]} {
+    fail "macros: bank $bank has its forward macro east of its backward one"
+  }
+  foreach inst [list $forward $backward] {
+    lappend row_bottom [[$inst getBBox] yMin]
+  }
+}
+if {[llength [lsort -unique $row_bottom]] > 1} {
+  fail "macros: the luma macros do not stand in one row"
+}
+if {[dict size $field] != 2 || [[dict get $field 0] getOrient] ne "MY" || [[dict get $field 1] getOrient] ne "R0"} {
+  fail "macros: the field macros are not an MY and R0 pair"
+} else {
+  foreach inst [dict values $field] {
+    set box [$inst getBBox]
+    if {[$box xMin] < ([$core xMin] + [$core xMax]) / 2 || [$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+      fail "macros: [$inst getName] is not in the north-east"
+    }
+  }
+}
+
+# keep-outs: no row within the row halo of a macro, and on a legal placement no cell either
+set halo [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+proc near_macro {box} {
+  foreach macro $::macros {
+    if {[$box xMin] < [$macro xMax] + $::halo && [$macro xMin] - $::halo < [$box xMax] &&
+        [$box yMin] < [$macro yMax] + $::halo && [$macro yMin] - $::halo < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set rows 0
+foreach row [$block getRows] {
+  incr rows [near_macro [$row getBBox]]
+}
+if {$rows} {
+  fail "keep-outs: $rows rows reach within [um $halo] um of a macro"
+}
+if {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)} {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      incr intruders [near_macro [$inst getBBox]]
+    }
+  }
+  if {$intruders} {
+    fail "keep-outs: $intruders cells stand within [um $halo] um of a macro"
+  }
+}
+
+# pin sides and layers
+set sides {pix_* west desc_* north vec_* east apb_* south scan_* south clk south rst_n south pclk south presetn south}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern wanted} $sides {
+    if {[string match $pattern $name]} {
+      set side $wanted
+      break
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set at [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
+                    [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+      if {$at ne $side} {
+        fail "pins: $name is on the $at edge, not the $side edge"
+      }
+      if {($at in {west east} && $layer ni {M4 M6}) || ($at in {north south} && $layer ni {M5 M7})} {
+        fail "pins: $name is on $layer"
+      }
+    }
+  }
+}
+
+# routing layers: signals on M7 at most, M8 and M9 for the supply mesh
+if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
+  fail "layers: MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], not M7"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
+        fail "layers: signal net [$net getName] uses [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  set layers {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    if {![dict exists $layers $layer]} {
+      fail "layers: $name has no mesh on $layer"
+    }
+  }
+}
+
+# scan chains, traced through the netlist from each scan input
+source flow/scan_trace.tcl
+set chains [dict get $settings SCAN_CHAINS]
+set in_port [dict get $settings SCAN_IN_PORT]
+set out_port [dict get $settings SCAN_OUT_PORT]
+set on_chain {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set in [$block findBTerm "$in_port\[$chain\]"]
+  set out [$block findBTerm "$out_port\[$chain\]"]
+  if {$in eq "NULL" || $out eq "NULL"} {
+    fail "scan: chain $chain has no ports"
+    continue
+  }
+  set flops [chain_flops [$in getNet] [$out getNet]]
+  if {[lindex $flops end] ne "end"} {
+    fail "scan: chain $chain does not reach $out_port\[$chain\]"
+    continue
+  }
+  set flops [lrange $flops 0 end-1]
+  set clocks [lsort -unique [lmap inst $flops { clock_root [$inst findITerm CLK] }]]
+  if {[llength $clocks] != 1} {
+    fail "scan: chain $chain mixes the clocks $clocks"
+  }
+  if {![llength $flops]} {
+    fail "scan: chain $chain is empty"
+  } elseif {[first_stage [lindex $flops end]]} {
+    fail "scan: chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+  }
+  foreach inst $flops {
+    dict incr on_chain $inst
+  }
+}
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] && [dict exists $on_chain $inst] && [dict get $on_chain $inst] == 1} {
+    continue
+  }
+  if {[regexp {^(SDF|DFFH|DFFL)} $master]} {
+    incr plain
+    if {$plain <= 5} {
+      fail "scan: [$inst getName] ($master) is on [expr {[dict exists $on_chain $inst] ? [dict get $on_chain $inst] : 0}] chains"
+    }
+  }
+}
+if {$plain > 5} {
+  fail "scan: [expr {$plain - 5}] more flops are not on exactly one chain"
+}
+
+set report [open $::env(CHECK_REPORT) w]
+puts $report [format "utilization at the start %.1f%%, %d scan flops on %d chains" [expr {100 * $utilization}] [dict size $on_chain] $chains]
+foreach failure $failures {
+  puts $report "FAIL $failure"
+}
+close $report
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failures, listed in $::env(CHECK_REPORT)"
+  exit 1
+}
+puts "check_floorplan: passed"
