@@ -358,7 +358,10 @@ k mod 16 and carries a tag of its picture, its index and whether it is
 complete. The fill takes a packet only when its slot is released (see
 `Column release`_), and holds ``pix_tready`` low meanwhile. The fill also holds
 ``pix_tready`` low at the start of each picture until a register set is
-committed for that picture, and while the core is in reset.
+committed for that picture, and while the core is in reset. The fill learns a
+packet's column from its first beat, so it can take the first two beats of a
+packet before it stops for the packet's slot, or for the set of a picture
+that an earlier column starts (see the table below).
 
 The fill expects column (0, 0) of the first picture after a core reset, and
 after each column the next one in stripe-column order. The column after

@@ -73,6 +73,7 @@ module mvr_window_fill (
   logic [1:0]        beat_count;
   logic [1:0]        count_next;
   logic              holding;
+  logic              picture_ending;
   logic              accept;
   logic              pop;
 
@@ -182,7 +183,20 @@ module mvr_window_fill (
         read_ptr <= !read_ptr;
       end
       beat_count <= count_next;
-      holding <= count_next == 2'd2 || state_next == OPEN;
+      holding <= count_next == 2'd2 || state_next == OPEN || picture_ending || (accept && pix_tlast && state == LOAD && final_column);
+    end
+  end
+
+  // The stream stops once the last beat of a picture is taken, since the next
+  // beat would start a picture that may have no register set yet. A packet
+  // that turns out malformed lets it go on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picture_ending <= 1'b0;
+    end else if (take_set || drop_malformed) begin
+      picture_ending <= 1'b0;
+    end else if (accept && pix_tlast && state == LOAD && final_column) begin
+      picture_ending <= 1'b1;
     end
   end
 
@@ -297,10 +311,6 @@ module mvr_window_fill (
             state_next = IDLE;
           end
         end
-      end
-
-      default: begin
-        state_next = OPEN;
       end
     endcase
   end
