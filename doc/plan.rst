@@ -233,6 +233,17 @@ still queued. Blocks 0 to 3 have finished, so no admitted block reads column
 blocks alone, its slot would be overwritten by column 32, and blocks 4 to 7
 would find column 16 gone and leave unrefined.
 
+Because every picture starts again at slot 0, a picture change is seamless
+only when the old picture's last five columns avoid slots 0 to 4, that is
+when its column count S W modulo 16 is 0 or 10 to 15. Every 2160p, 1080p and
+720p picture has a count divisible by 16. Otherwise the first block of the new
+picture waits until the old picture's last blocks have stopped reading and
+the new columns 3 or 4 have been loaded into their slots, about 150 cycles.
+For example, a picture of 40 x 22 blocks has 120 columns, so columns 115 and
+116, which its last blocks read, sit in the slots of the next picture's
+columns 3 and 4. Numbering the slots on from picture to picture, with the
+slot base carried in the record, would remove the wait.
+
 Each packet carries its column in ``pix_tuser``, and the fill compares it with
 the column that it expects next. A malformed packet is dropped up to its
 ``pix_tlast``, and a packet for a later column is loaded with the skipped
@@ -693,6 +704,12 @@ column, so a column lasts 48 cycles. The window stream then runs at 71%, and
 each reference needs 2.67 of its four write cycles in a slot. Both still fit,
 and the intake still admits a block every 8 cycles. The 13% margin is what
 absorbs pauses in either stream and back-pressure on the vector output.
+
+The fill takes a packet in about 40 cycles, its 34 beats and about six
+cycles to check the first beat and claim the slot. A stripe of fewer than
+five block rows therefore runs at the pace of the window stream and not at a
+block every 8 cycles. The last stripe of a 720p picture has two rows, so its
+160 columns take about 40 cycles each instead of 16.
 
 Port budgets count from the mean clock arrival at the registers, because the
 decoder and encoder neighbours share our insertion cap and see the same mean.
