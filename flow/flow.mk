@@ -119,16 +119,23 @@ $(work)/3_5_place_dp/congestion.rpt: $(keys)/congestion $(work)/3_5_place_dp/mvr
 	cd $(project) && VIEWS_DIR=$(work)/3_5_place_dp $(orfs_make) run RUN_SCRIPT=$(project)/flow/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion > /dev/null
 
+# bumps and a static IR estimate of the placed design
+$(eval $(call key,ir,flow/ir_estimate.tcl,views_3_5_place_dp))
+$(work)/3_5_place_dp/power_sources.toml: $(keys)/ir $(work)/3_5_place_dp/mvr.def
+	cd $(project) && VIEWS_DIR=$(work)/3_5_place_dp $(orfs_make) run RUN_SCRIPT=$(project)/flow/ir_estimate.tcl \
+	  RUN_LOG_NAME_STEM=ir_estimate > /dev/null
+
 # picture of the placed design
 $(work)/3_5_place_dp/placement.png: $(work)/3_5_place_dp/mvr.def
 	cd $(project) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/picture.tcl > /dev/null
 
-.PHONY: flow-synth flow-floorplan flow-place flow-congestion flow-picture flow-early flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-congestion flow-ir flow-picture flow-early flow-clean
 flow-synth: $(netlist)
 flow-floorplan: $(results)/2_4_floorplan_pdn.odb
 flow-place: $(work)/3_5_place_dp/mvr.def
 flow-congestion: $(work)/3_5_place_dp/congestion.rpt
 flow-picture: $(work)/3_5_place_dp/placement.png
+flow-ir: $(work)/3_5_place_dp/power_sources.toml
 flow-clean:
 	rm -rf $(work)
