@@ -54,7 +54,12 @@
     "fakeram7_256x32"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mvr_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
