@@ -100,13 +100,15 @@ of the slot, and reading one reference while the other is written gives each
 reference four cycles of each kind. With LANES = 16 the slot would be four
 cycles long, and the reads alone would fill it.
 
-The cell count at LANES = 8 comes from the first synthesis. The first
-synthesis of the whole RTL, with every register kept, gave 61,482 cells and
-17,837 registers before scan and layout repair, 23% over the estimate of
-about 50,000. The two aligners are the largest part (about 25,600 cells),
-then the register sets with their factor tables (6,650) and the window fill
-(6,032). The planned size is therefore about 62,000 cells, and nothing was
-added or removed to meet the estimate.
+The cell count at LANES = 8 comes from the first synthesis. The flow's
+synthesis of the whole RTL, flat and with every register kept, gave 46,261
+cells and 18,007 registers before scan and layout repair, 8% under the
+estimate of about 50,000. A quick synthesis that kept the hierarchy gave
+61,482, with the two aligners as the largest part (about 25,600 cells), then
+the register sets with their factor tables (6,650) and the window fill
+(6,032). The planned size is therefore about 46,000 cells after synthesis,
+and nothing was added or removed to move it toward the estimate. Placement
+with scan flops, taps and repair brings it to about 58,000 instances.
 
 Block slot and schedule
 -----------------------
@@ -765,9 +767,14 @@ four ``clk`` cycles (3.6 ns), well inside the same 20 ns.
 Floorplan
 ---------
 
-The die is a rectangle twice as wide as tall, at 54% starting utilization. Its
-size follows from the cell area of the first synthesis and the 11,938 um2 of
-macros, and RTL freeze fixes the outline.
+The die is a rectangle twice as wide as tall, at 54% starting utilization.
+The first synthesis gave 8,726 um2 of cells, which with the 11,938 um2 of
+macros makes 20,664 um2, and at 54% a core of 38,267 um2. Twice as wide as
+tall and snapped to the rows (0.27 um) and sites, that is a core of 277.02 x
+138.51 um (513 rows of 5,130 sites), placed with a margin of 2.16 um at the
+sides and 1.08 um at top and bottom in a die of 281.34 x 140.67 um
+(39,576 um2). Starting utilization is 53.9%. RTL freeze fixes this outline in
+the flow settings, so later netlists no longer move it.
 
 The eight luma macros stand upright, in R0 or MY, and are never turned by 90
 degrees. ASAP7 is a FinFET process whose fins and gates run in one fixed
