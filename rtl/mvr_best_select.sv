@@ -18,15 +18,19 @@ module mvr_best_select
     logic [3:0]  index;
   } candidate_t;
 
-  candidate_t [8:0] candidate;
+  candidate_t [7:0] candidate;
   candidate_t       upper;
   candidate_t       lower;
-  candidate_t       bottom_right;
+  logic [13:0]      corner_sum;
+  candidate_t       corner;
   candidate_t       best;
   logic             chosen;
+  logic [13:0]      best_sad;
+  logic [3:0]       best_index;
+  logic             best_clamped;
 
   always_comb begin
-    for (int n = 0; n < 9; n++) begin
+    for (int n = 0; n < 8; n++) begin
       candidate[n].sum = sad[n];
       candidate[n].index = 4'(n);
     end
@@ -38,19 +42,22 @@ module mvr_best_select
     if (sad_valid) begin
       upper <= lower_of(lower_of(candidate[4], candidate[0]), lower_of(candidate[1], candidate[2]));
       lower <= lower_of(lower_of(candidate[3], candidate[5]), lower_of(candidate[6], candidate[7]));
-      bottom_right <= candidate[8];
+      corner_sum <= sad[8];
     end
   end
 
-  assign best = lower_of(lower_of(upper, lower), bottom_right);
+  assign corner = '{corner_sum, 4'd8};
+  assign best = lower_of(lower_of(upper, lower), corner);
 
   always_ff @(posedge clk) begin
     if (chosen) begin
-      result.best_sad <= search_block.unrefined ? 16'd0 : {2'b00, best.sum};
-      result.best_index <= search_block.unrefined ? 4'd4 : best.index;
-      result.search_clamped <= search_clamped && !search_block.unrefined;
+      best_sad <= search_block.unrefined ? 14'd0 : best.sum;
+      best_index <= search_block.unrefined ? 4'd4 : best.index;
+      best_clamped <= search_clamped && !search_block.unrefined;
     end
   end
+
+  assign result = '{{2'b00, best_sad}, best_index, best_clamped};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

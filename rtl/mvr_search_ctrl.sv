@@ -68,6 +68,8 @@ module mvr_search_ctrl
   logic [3:0][14:0]   origin;
   logic [1:0][8:0]    low_block;
   logic [1:0][8:0]    high_block;
+  logic [3:0]         slot_base;
+  logic               stripe_odd;
   logic [1:0][3:0]    place_base;
   logic [1:0][3:0]    low_place;
   logic [1:0][3:0]    high_place;
@@ -81,7 +83,7 @@ module mvr_search_ctrl
   logic [3:0]         high_out;
   logic [3:0]         edge_clamped;
   logic [3:0][4:0]    base_low_out;
-  logic [1:0][3:0]    high_low_out;
+  logic [1:0]         narrow_window;
   logic [3:0][3:0]    high_inside;
   logic [3:0][1:0]    origin_sample;
   logic [3:0]         origin_odd;
@@ -131,14 +133,17 @@ module mvr_search_ctrl
       high_block[0] <= chain_block.col_hi;
       low_block[1] <= chain_block.row_lo;
       high_block[1] <= chain_block.row_hi;
-      place_base[0] <= chain_block.slot_base;
-      place_base[1] <= {chain_block.stripe[0], 3'b100};
+      slot_base <= chain_block.slot_base;
+      stripe_odd <= chain_block.stripe[0];
       unrefined_1 <= chain_block.unrefined;
     end
   end
 
   // Column c lies in slot slot_base + c, and block row r in band
   // r - 8 stripe + 4, both modulo 16.
+  assign place_base[0] = slot_base;
+  assign place_base[1] = {stripe_odd, 3'b100};
+
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       low_place[a] = place_base[a] + low_block[a][3:0];
@@ -165,7 +170,7 @@ module mvr_search_ctrl
         origin_place[d] <= place_base[d % 2] + origin[d][6:3];
       end
       for (int a = 0; a < 2; a++) begin
-        high_low_out[a] <= high_block[a] == low_block[a] ? 4'd7 : 4'd15;
+        narrow_window[a] <= high_block[a] == low_block[a];
         low_place_2[a] <= low_place[a];
         high_place_2[a] <= high_place[a];
       end
@@ -179,7 +184,7 @@ module mvr_search_ctrl
       for (int d = 0; d < 4; d++) begin
         if (low_out[d]) begin
           base[d] <= base_low_out[d];
-          high[d] <= high_low_out[d % 2];
+          high[d] <= {!narrow_window[d % 2], 3'b111};
           odd[d] <= 1'b0;
           place[d] <= low_place_2[d % 2];
         end else if (high_out[d]) begin

@@ -201,6 +201,7 @@ module mvr_window_fill (
   end
 
   // register set
+  assign fill_taken = fill_pic + 2'd1;
   assign set_avail = commit_count != fill_taken;
 
   assign pkt_stripe = pkt_user[14:9];
@@ -318,7 +319,6 @@ module mvr_window_fill (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= OPEN;
-      fill_taken <= 2'd0;
       fill_pic <= 2'd3;
       resync <= 1'b1;
       expected <= '1;
@@ -330,7 +330,6 @@ module mvr_window_fill (
       pkt_drop <= drop_outside || drop_malformed;
       col_skip <= skip_columns;
       if (take_set) begin
-        fill_taken <= fill_taken + 2'd1;
         fill_pic <= fill_taken;
         expected <= '0;
       end
@@ -353,8 +352,8 @@ module mvr_window_fill (
     end
   end
 
-  // The set taken now is bit 0 of the new count less one, which is bit 0 of
-  // the old count.
+  // The set of the picture that opens is bit 0 of its number, which is the
+  // count of sets taken so far.
   always_ff @(posedge clk) begin
     if (take_set) begin
       width <= set_width[fill_taken[0]];
@@ -402,7 +401,7 @@ module mvr_window_fill (
     for (int i = 0; i < 16; i++) begin
       if (!rst_n) begin
         tag_valid[i] <= 1'b0;
-      end else if (take_set && fill_taken - tag_pic[i] == 2'd3) begin
+      end else if (take_set && fill_pic - tag_pic[i] == 2'd2) begin
         tag_valid[i] <= 1'b0;
       end else if (claim && slot == 4'(i)) begin
         tag_valid[i] <= 1'b1;
