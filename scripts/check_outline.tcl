@@ -1,0 +1,71 @@
+# Outline of the final layout LAYOUT_DEF: twice as wide as tall, and sized for the starting utilization
+# of the synthesized netlist SYNTH_NETLIST.
+
+source [file join [file dirname [info script]] layout_read.tcl]
+
+set target_pct 54.0
+set tolerance_pct 0.5
+
+proc area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# macros and placed cells of the layout
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area $master]}]
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + [area $master]}]
+  }
+}
+
+# cells of the synthesized netlist
+set netlist_path $::env(SYNTH_NETLIST)
+if {![file readable $netlist_path]} {
+  error "cannot read the synthesized netlist $netlist_path"
+}
+set db [ord::get_db]
+set synth_area 0.0
+set synth_cells 0
+set netlist [open $netlist_path]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*(\w+_ASAP7_75t_\w+)\s} $line -> cell_name]} {
+    set master [$db findMaster $cell_name]
+    if {$master eq "NULL"} {
+      error "the synthesized netlist uses $cell_name, which no cell view defines"
+    }
+    set synth_area [expr {$synth_area + [area $master]}]
+    incr synth_cells
+  }
+}
+close $netlist
+if {$synth_cells == 0} {
+  error "no cells found in $netlist_path"
+}
+
+set start_pct [expr {100 * ($synth_area + $macro_area) / $core_area}]
+set final_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set figure [format "die %.3f x %.3f um (%.4f:1), starting utilization %.1f%% (target %.0f%%), final %.1f%%" \
+  $width $height [expr {$width / $height}] $start_pct $target_pct $final_pct]
+
+set problems {}
+if {[$die dx] != 2 * [$die dy]} {
+  lappend problems "not twice as wide as tall"
+}
+if {abs($start_pct - $target_pct) > $tolerance_pct} {
+  lappend problems "starting utilization off by more than $tolerance_pct points"
+}
+if {[llength $problems]} {
+  puts "FAIL outline: $figure: [join $problems {, }]"
+} else {
+  puts "PASS outline: $figure"
+}

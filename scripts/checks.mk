@@ -1,0 +1,134 @@
+# The project's own checks beside sign-off, for the top Makefile or `make -f scripts/checks.mk TARGET`.
+# Each target prints one PASS or FAIL line. `checks` runs them all and fails if any failed.
+
+checks_project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+checks_mk := $(lastword $(MAKEFILE_LIST))
+include $(checks_project)/tools/checks.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# inputs, as sign-off reads them
+CHECKS_DEF ?= $(checks_project)/build/mvr/final/mvr.def
+CHECKS_SYNTH_NETLIST ?= $(checks_project)/build/mvr/synth/mvr.v
+
+# "extracted" for the final layout, or "placement" to try the clock checks on a placed design
+CHECKS_PARASITICS ?= extracted
+
+checks_dir := $(checks_project)/build/checks
+checks_rtl := $(addprefix $(checks_project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(checks_project)/design.json"))["files"]))' 2>/dev/null))
+checks_srams := $(checks_project)/sim/fakeram_256x128.v $(checks_project)/sim/fakeram7_256x32.v
+checks_cells := $(checks_dir)/cells/asap7_cells.v
+verdict := $(checks_project)/scripts/verdict.sh
+openroad_run := cd $(checks_project) && PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads 3 -exit
+
+export SIMULATE OPENROAD PLATFORM_DIR
+
+check_targets := check-sram-models check-reset-x-rtl check-reset-x-netlist check-scan-shift check-clock-tree \
+  check-clock-slew check-slvt check-outline check-pins
+
+.PHONY: checks $(check_targets) checks-clean
+checks:
+	@status=0; for target in $(check_targets); do \
+	  $(MAKE) --no-print-directory -s -f $(checks_mk) $$target || status=1; \
+	done; exit $$status
+
+# cell models for the netlist simulations
+$(checks_cells): $(checks_project)/sim/cell_models.sh
+	@$< $(PLATFORM_DIR)/verilog/stdcell $@
+
+# $(call with_cells,check name)
+with_cells = $(MAKE) --no-print-directory -s -f $(checks_mk) $(checks_cells) \
+  || { echo "FAIL $(1): no cell models from $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+
+# SRAM models
+check-sram-models:
+	@$(verdict) sram-models $(checks_dir)/sram_models.log $(SIMULATE) sram_models_tb \
+	  $(checks_project)/sim/sram_models_tb.sv $(checks_srams)
+
+# control outputs after reset, from an all-unknown start
+check-reset-x-rtl:
+	@$(call with_cells,reset-x-rtl)
+	@test -n "$(checks_rtl)" || { echo "FAIL reset-x-rtl: no RTL files in design.json"; exit 1; }
+	@$(verdict) reset-x-rtl $(checks_dir)/reset_x_rtl.log $(SIMULATE) reset_x_tb +check=reset-x-rtl \
+	  $(checks_project)/sim/reset_x_tb.sv $(checks_rtl) $(checks_srams) $(checks_cells)
+
+check-reset-x-netlist:
+	@$(call with_cells,reset-x-netlist)
+	@$(verdict) reset-x-netlist $(checks_dir)/reset_x_netlist.log $(SIMULATE) reset_x_tb +check=reset-x-netlist \
+	  $(checks_project)/sim/reset_x_tb.sv $(CHECKS_SYNTH_NETLIST) $(checks_srams) $(checks_cells)
+
+# scan shift through every chain of the layout
+check-scan-shift:
+	@$(call with_cells,scan-shift)
+	@cd $(checks_project) && sim/scan_shift.sh $(CHECKS_DEF) $(checks_dir)/scan $(checks_cells)
+
+# Clock measurements: one session for each corner and mode, from parasitics extracted once. They are
+# taken again when the layout, the constraints, the scripts or these settings change.
+clock_dir := $(checks_dir)/clock
+clock_key := $(clock_dir)/key
+clock_settings := $(CHECKS_DEF) $(CHECKS_PARASITICS) $(PLATFORM_DIR)
+clock_inputs := $(wildcard $(CHECKS_DEF)) $(wildcard $(checks_project)/constraints/*.sdc) \
+  $(addprefix $(checks_project)/scripts/,layout_read.tcl clock_measure.tcl) $(clock_key)
+clock_spef := $(if $(filter placement,$(CHECKS_PARASITICS)),,$(clock_dir)/mvr.spef)
+tree_reports := $(clock_dir)/slow_func.txt $(clock_dir)/fast_func.txt
+slew_reports := $(tree_reports) $(clock_dir)/slow_shift.txt $(clock_dir)/fast_shift.txt
+
+.PHONY: checks-force
+checks-force:
+
+$(clock_key): checks-force
+	@mkdir -p $(clock_dir)
+	@echo '$(clock_settings)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(clock_dir)/mvr.spef: $(wildcard $(CHECKS_DEF)) $(checks_project)/scripts/extract.tcl $(clock_key)
+	@$(openroad_run) scripts/extract.tcl > $(clock_dir)/extract.log 2>&1 \
+	  || { grep -m1 -E '^(Error|\[ERROR)' $(clock_dir)/extract.log; rm -f $@; exit 1; }
+
+$(clock_dir)/%.txt: $(clock_inputs) $(clock_spef)
+	@rm -f $@
+	@$(openroad_run) scripts/clock_measure.tcl > $(clock_dir)/$*.log 2>&1 \
+	  || { grep -m1 -E '^(Error|\[ERROR)' $(clock_dir)/$*.log; rm -f $@; exit 1; }
+
+$(clock_dir)/mvr.spef: export LAYOUT_DEF = $(CHECKS_DEF)
+$(clock_dir)/%.txt: export LAYOUT_DEF = $(CHECKS_DEF)
+$(clock_dir)/mvr.spef: export SPEF_OUT = $(clock_dir)/mvr.spef
+$(clock_dir)/%.txt: export CLOCK_NAME = clk
+$(clock_dir)/%.txt: export CLOCK_CORNER = $(word 1,$(subst _, ,$*))
+$(clock_dir)/%.txt: export CLOCK_MODE = $(word 2,$(subst _, ,$*))
+$(clock_dir)/%.txt: export CLOCK_SDC = constraints/mvr_$(word 2,$(subst _, ,$*)).sdc
+$(clock_dir)/%.txt: export CLOCK_PARASITICS = $(if $(clock_spef),$(clock_spef),placement)
+$(clock_dir)/%.txt: export CLOCK_REPORT = $@
+
+# $(call measured,check name,reports)
+measured = $(MAKE) --no-print-directory -s -f $(checks_mk) $(2) > $(clock_dir)/$(1).log 2>&1 \
+  || { echo "FAIL $(1): $(CHECKS_DEF) could not be measured ($$(head -c 200 $(clock_dir)/$(1).log | head -1)), see $(clock_dir)"; exit 1; }
+
+check-clock-tree:
+	@mkdir -p $(clock_dir)
+	@$(call measured,clock-tree,$(tree_reports))
+	@cd $(checks_project) && $(verdict) clock-tree $(clock_dir)/clock_tree_verdict.log tclsh scripts/check_clock_tree.tcl $(tree_reports)
+
+check-clock-slew:
+	@mkdir -p $(clock_dir)
+	@$(call measured,clock-slew,$(slew_reports))
+	@cd $(checks_project) && $(verdict) clock-slew $(clock_dir)/clock_slew_verdict.log tclsh scripts/check_clock_slew.tcl $(slew_reports)
+
+# cells, outline and pins of the final layout
+layout_check = cd $(checks_project) && LAYOUT_DEF=$(CHECKS_DEF) SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) \
+  $(verdict) $(1) $(checks_dir)/layout/$(1).log $(OPENROAD) -no_init -threads 3 -exit scripts/$(2)
+
+check-slvt:
+	@$(call layout_check,slvt-share,check_slvt.tcl)
+
+check-outline:
+	@$(call layout_check,outline,check_outline.tcl)
+
+check-pins:
+	@$(call layout_check,pin-edges,check_pins.tcl)
+
+checks-clean:
+	rm -rf $(checks_dir)
