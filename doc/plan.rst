@@ -527,10 +527,11 @@ issues no reads, and best select gives it ``best_index`` 4, ``best_sad`` 0 and
        ``ref0_row_high``, ``ref0_col_odd``, ``ref0_row_odd``, and the same for
        ``ref1``
      - search to aligner
-     - The clamped region of one reference, given with its first read. The
-       region's column j (0 to 9) lies in column min(max(col_base + j, 0),
-       col_high) of the 16x16 patch of tiles that is read, and rows likewise.
-       The odd bits give the parity of the patch's first tile column and row
+     - The clamped region of one reference, given with its first read, for
+       refined blocks only. The region's column j (0 to 9) lies in column
+       min(max(col_base + j, 0), col_high) of the 16x16 patch of tiles that is
+       read, and rows likewise. The odd bits give the parity of the patch's
+       first tile column and row
    * - ``row_first``, ``row_last``
      - search to SAD array
      - Block rows 0 and 7 of a block are at the aligners' outputs
