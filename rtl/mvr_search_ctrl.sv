@@ -64,7 +64,7 @@ module mvr_search_ctrl
 
   // Dimensions d are ordered forward x, forward y, backward x, backward y,
   // and the window ends belong to axis d % 2.
-  // step 1: region origins and window ends
+  // step 1, region origins and window ends
   logic [3:0][14:0]   origin;
   logic [1:0][8:0]    low_block;
   logic [1:0][8:0]    high_block;
@@ -75,7 +75,7 @@ module mvr_search_ctrl
   logic [1:0][3:0]    high_place;
   logic               unrefined_1;
 
-  // step 2: origin against the window
+  // step 2, origins against the window
   logic [3:0][15:0]   to_low;
   logic [3:0][15:0]   to_high;
   logic [3:0][15:0]   tile_to_high;
@@ -92,7 +92,7 @@ module mvr_search_ctrl
   logic [1:0][3:0]    high_place_2;
   logic               unrefined_2;
 
-  // step 3: region and first tile of each reference
+  // step 3, region and first tile of each reference
   logic [3:0][4:0]    base;
   logic [3:0][3:0]    high;
   logic [3:0]         odd;
