@@ -11,8 +11,8 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 # inputs, as sign-off reads them
-CHECKS_DEF ?= $(checks_project)/build/mvr/final/mvr.def
-CHECKS_SYNTH_NETLIST ?= $(checks_project)/build/mvr/synth/mvr.v
+CHECKS_DEF ?= $(checks_project)/build/flow/final/mvr.def
+CHECKS_SYNTH_NETLIST ?= $(checks_project)/build/flow/synth/mvr.v
 
 # "extracted" for the final layout, or "placement" to try the clock checks on a placed design
 CHECKS_PARASITICS ?= extracted
