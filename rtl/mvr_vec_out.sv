@@ -118,8 +118,16 @@ module mvr_vec_out
   logic [WORD_BITS-1:0] data;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vec_tlast <= 1'b0;
+    end else if (pop) begin
+      vec_tlast <= queue[read_pointer][WORD_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (pop) begin
-      {vec_tlast, data} <= queue[read_pointer];
+      data <= queue[read_pointer][WORD_BITS-1:0];
     end
   end
 

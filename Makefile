@@ -1,0 +1,32 @@
+# Novaculite-MVR: tests, layout and sign-off of the flat macro mvr, run from the repository's root.
+
+SIGNOFF ?= signoff
+CONFIG := signoff/mvr.toml
+
+# layout stages and the project's own checks
+include flow/flow.mk
+CHECKS_DEF ?= $(project)/build/flow/final/mvr.def
+CHECKS_SYNTH_NETLIST ?= $(project)/build/flow/synth/mvr.v
+include scripts/checks.mk
+
+.DEFAULT_GOAL := ci
+.PHONY: ci ci-function ci-early signoff signoff-run lock
+
+# every landing: the specification's checks of the sources, the flow through global placement,
+# equivalence of its netlist, the early sign-off of the placed DEF and the floorplan check
+ci: lock ci-function ci-flow ci-early
+
+lock:
+	$(SIGNOFF) lock
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-early: flow-early
+
+# the full rebuild from a clean checkout to GDS, sign-off, and the checks that sign-off does not make
+signoff: flow-final signoff-run
+	$(MAKE) --no-print-directory checks
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/mvr
