@@ -46,9 +46,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mvr_tb",
+    "files": [
+      "tb/mvr_model_pkg.sv",
+      "tb/mvr_stim_pkg.sv",
+      "tb/mvr_check_pkg.sv",
+      "tb/mvr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 6,
+    "plusargs": [
+      "+test=basic",
+      "+test=workload",
+      "+test=late_stream",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=zscan",
+      "+test=packet_faults",
+      "+test=edges",
+      "+test=pictures",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/mvr_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32"
