@@ -563,6 +563,8 @@ one picture (either one already under way, or a new one). Blocks of that
 picture whose columns came before the fill's first column then leave
 unrefined.
 
-After a core reset no descriptor is taken until a set has been committed and
-ENABLE is set. The window stream is held off until a set has been committed.
+After a core reset no descriptor is taken until ENABLE is set, and none is
+admitted or passed through until a set has been committed. Descriptors that
+arrive with ENABLE set and no set committed wait in the queue. The window
+stream is held off until a set has been committed.
 ``scan_mode`` holds both internal resets inactive during scan shift.
