@@ -5,6 +5,7 @@ tools_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # place and route, in place of openroad in OpenROAD-flow-scripts
 PNR_EXE := $(shell command -v laypnr)
 PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | tail -1)
+PNR_TCL := $(tools_dir)/pnr.tcl
 
 # synthesis
 SYNTH_EXE := $(shell command -v gatesyn)
