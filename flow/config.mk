@@ -9,7 +9,9 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(MVR_NETLIST)
-export SDC_FILE = $(project_dir)/constraints/mvr_func.sdc
+export SDC_FILE = $(project_dir)/constraints/mvr_layout.sdc
+# SDC_FILE is gone by the clock tree stage, which reads the constraints again.
+export MVR_SDC = $(project_dir)/constraints/mvr_layout.sdc
 
 # cells and corners
 # LVT is the base flavour and gives the flops and clock buffers.
@@ -23,7 +25,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# The outline was frozen with the RTL, at the figures that FLOORPLAN_UTILIZATION gave the first netlist.
 export FLOORPLAN_UTILIZATION = 0.54
+export DIE_AREA = 0 0 281.34 140.67
+export CORE_AREA = 2.16 1.08 279.18 139.59
 export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
@@ -50,5 +55,37 @@ export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# Routability aims at 80% of the routing capacity, which leaves room for the tree and the hold buffers
+# (about 1,700 and 4,500 cells) that come after placement.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+export PRE_DETAIL_PLACE_TCL = $(flow_dir)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree
+# A tree of BUFx12 to BUFx24 with M5 wire values stays inside the 350 ps insertion target, and the
+# larger buffers let the builder even out the branches behind the 1,455 clock gates. The slew aim is
+# the sign-off limit at typical, met here at the slow corner. The builder may spend 30 ps of skew,
+# which leaves the rest of the 80 ps target to routing and the SRAMs' early clock.
+export PRE_CTS_TCL = $(flow_dir)/cts_prepare.tcl
+export POST_CTS_TCL = $(flow_dir)/cts_finish.tcl
+include $(project_dir)/tools/pnr.mk
+export CTS_ARGS = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L \
+  $(call pnr_cts_limits,60,30)
+# Each SRAM is clocked through a BUFx4 of its own, 55 ps (slow corner) ahead of the flops that drive
+# it, which pays about 30 ps of its hold time at the fast corner (cts_finish.tcl).
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_LEAD = 55
+# Repair waits for the constraints to be read against the built tree (cts_finish.tcl). The 5 ps hold
+# margin covers the gap between estimated and extracted wires.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_layers.tcl
+
+# detailed route and finishing
+# The SRAM abstracts have no layout, so the GDS keeps them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_layers.tcl

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_layers.tcl]
 set out $::env(VIEWS_DIR)
 
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose

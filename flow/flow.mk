@@ -24,9 +24,10 @@ netlist := $(synth_dir)/mvr.v
 # cells barred in layout: the small cells crowd the routes, the x4 flops have no scan twin, and no new
 # clock gates come in after synthesis
 layout_dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+layout_sdc := constraints/mvr_layout.sdc constraints/mvr_common.sdc
 
 orfs_make := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(project)/flow/config.mk \
-  WORK_HOME=$(orfs_work) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  WORK_HOME=$(orfs_work) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PNR_TCL=$(PNR_TCL) \
   MVR_NETLIST=$(netlist) ASAP7_USE_VT="$(CELL_VT)" DONT_USE_CELLS="$(layout_dont_use)"
 orfs := cd $(project) && $(orfs_make)
 
@@ -59,7 +60,7 @@ $(results)/$(1).odb: $(keys)/$(1) $(if $(filter synth,$(4)),$(netlist),$(results
 endef
 
 $(eval $(call step,1_synth,do-yosys do-1_synth,,synth))
-$(eval $(call step,2_1_floorplan,do-2_1_floorplan,flow/floorplan.tcl flow/scan_swap.tcl,1_synth))
+$(eval $(call step,2_1_floorplan,do-2_1_floorplan,flow/floorplan.tcl flow/scan_swap.tcl $(layout_sdc),1_synth))
 $(eval $(call step,2_2_floorplan_macro,do-2_2_floorplan_macro,flow/macro_place.tcl,2_1_floorplan))
 $(eval $(call step,2_3_floorplan_tapcell,do-2_3_floorplan_tapcell,,2_2_floorplan_macro))
 $(eval $(call step,2_4_floorplan_pdn,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,flow/pdn.tcl,2_3_floorplan_tapcell))
@@ -67,7 +68,58 @@ $(eval $(call step,3_1_place_gp_skip_io,do-3_1_place_gp_skip_io,flow/scan_stitch
 $(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl,3_1_place_gp_skip_io))
 $(eval $(call step,3_3_place_gp,do-3_3_place_gp,,3_2_place_iop))
 $(eval $(call step,3_4_place_resized,do-3_4_place_resized,,3_3_place_gp))
-$(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_repair.tcl,3_4_place_resized))
+$(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_release.tcl flow/place_repair.tcl,3_4_place_resized))
+$(eval $(call step,4_1_cts,do-4_1_cts do-4_cts,flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl tools/pnr.tcl tools/pnr.mk $(layout_sdc),3_5_place_dp))
+$(eval $(call step,5_1_grt,do-5_1_grt,flow/route_layers.tcl,4_1_cts))
+$(eval $(call step,5_2_route,do-5_2_route,,5_1_grt))
+$(eval $(call step,5_3_fillcell,do-5_3_fillcell do-5_route do-5_route.sdc,,5_2_route))
+$(eval $(call step,6_final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,flow/final_layers.tcl,5_3_fillcell))
+
+# ECO round on the routed layout. Sign-off's parasitics serve only if its last timing run read this
+# very layout, that is when the final DEF it judged equals the one the round starts from.
+eco_results := $(orfs_work)/results/asap7/mvr/eco
+ECO_SIGNOFF ?= $(project)/build/signoff-timing
+eco_spef_dir = $(shell $(PYTHON) -c 'import json, hashlib, sys; \
+  judged = json.load(open(sys.argv[1]))["inputs"].get("build/flow/final/mvr.def"); \
+  print(sys.argv[3] if judged == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else "")' \
+  $(ECO_SIGNOFF)/report.json $(results)/6_final.def $(ECO_SIGNOFF)/parasitics 2>/dev/null)
+$(eval $(call key,eco,eco/eco.tcl,6_final))
+$(eco_results)/6_final.odb: $(keys)/eco $(results)/6_final.odb
+	mkdir -p $(eco_results) $(work)/eco $(orfs_work)/logs/asap7/mvr/eco
+	cd $(project) && ECO_DIR=$(work)/eco ECO_RESULTS=$(eco_results) ECO_SPEF_DIR=$(eco_spef_dir) \
+	  $(orfs_make) run RUN_SCRIPT=$(project)/eco/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(orfs) FLOW_VARIANT=eco do-gds
+
+# final layout: database, DEF, GDS and netlist where sign-off reads them
+final := $(work)/final
+$(final)/mvr.gds: $(eco_results)/6_final.odb
+	mkdir -p $(final)
+	cp $(eco_results)/6_final.odb $(final)/mvr.odb
+	cp $(eco_results)/6_final.def $(final)/mvr.def
+	cp $(eco_results)/6_final.v $(final)/mvr.v
+	cp $(eco_results)/6_final.gds $(final)/mvr.gds
+
+# hand-off views: abstract, netlist, constraints and parasitics, then a timing model for each corner
+handoff_dir := $(work)/views
+handoff = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(final)/mvr.odb HANDOFF_DIR=$(handoff_dir) \
+  HANDOFF_VT="$(patsubst %VT,%,$(CELL_VT))" HANDOFF_SPEF=$(handoff_dir)/mvr.spef HANDOFF_VIEW=$(1) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/handoff.tcl > $(handoff_dir)/handoff_$(1).log 2>&1 \
+  || { tail -20 $(handoff_dir)/handoff_$(1).log; exit 1; }
+$(handoff_dir)/mvr_ss.lib: $(final)/mvr.gds $(project)/flow/handoff.tcl
+	mkdir -p $(handoff_dir)
+	$(call handoff,abstract)
+	$(call handoff,slow)
+	$(call handoff,fast)
+	cp $(final)/mvr.gds $(handoff_dir)/mvr.gds
+
+# picture of the final layout for the documents
+$(final)/mvr.png: $(final)/mvr.gds $(project)/flow/picture.tcl
+	cd $(project) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(final)/mvr.def PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=800 PICTURE_ROUTED=1 openroad -no_init -exit flow/picture.tcl > /dev/null
+
+# sign-off's timing, electrical and clock checks of the final layout, between full runs
+flow-signoff-timing: $(final)/mvr.gds
+	cd $(project) && signoff run signoff/mvr.toml --only slack,electrical,clocks --out build/signoff-timing
 
 # DEF, netlist and timing of a stage
 # $(call views,stage,constraints)
@@ -81,6 +133,7 @@ endef
 
 $(eval $(call views,3_3_place_gp,2_floorplan.sdc))
 $(eval $(call views,3_5_place_dp,3_place.sdc))
+$(eval $(call views,4_1_cts,4_cts.sdc))
 
 # CI: the flow through global placement, its checks, and the equivalence of its netlist with the RTL
 ci_stage := 3_3_place_gp
@@ -130,10 +183,17 @@ $(work)/3_5_place_dp/placement.png: $(work)/3_5_place_dp/mvr.def
 	cd $(project) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -no_init -exit flow/picture.tcl > /dev/null
 
-.PHONY: flow-synth flow-floorplan flow-place flow-congestion flow-ir flow-picture flow-early flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-layout flow-views flow-final flow-signoff-timing flow-congestion flow-ir flow-picture flow-early flow-clean
 flow-synth: $(netlist)
 flow-floorplan: $(results)/2_4_floorplan_pdn.odb
 flow-place: $(work)/3_5_place_dp/mvr.def
+flow-cts: $(work)/4_1_cts/mvr.def
+flow-grt: $(results)/5_1_grt.odb
+flow-route: $(results)/5_3_fillcell.odb
+flow-eco: $(eco_results)/6_final.odb
+flow-layout: $(final)/mvr.gds
+flow-views: $(handoff_dir)/mvr_ss.lib
+flow-final: $(final)/mvr.gds $(handoff_dir)/mvr_ss.lib $(final)/mvr.png
 flow-congestion: $(work)/3_5_place_dp/congestion.rpt
 flow-picture: $(work)/3_5_place_dp/placement.png
 flow-ir: $(work)/3_5_place_dp/power_sources.toml

@@ -80,7 +80,12 @@ set field_channel [channel_width [expr {2 * [signal_pins $field]}] $tracks_per_u
 # back to back with room for one row halo on each side.
 set west_strip 10.0
 set pair_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
-set row_bottom [expr {$core_bottom + ($core_top - $core_bottom - $luma_height) / 2}]
+
+# The read data pins sit in the lower 37 um of each pin edge, so the tile reads leave the channels to
+# the south and the aligners and the SAD array settle under the row. The row therefore stands above the
+# middle, with three fifths of the free height below it, which evens the cell density of the two strips.
+set free_height [expr {$core_top - $core_bottom - $luma_height}]
+set row_bottom [expr {$core_bottom + 0.54 * round(0.6 * $free_height / 0.54)}]
 set pair_pitch [expr {2 * $luma_width + $luma_channel + $pair_gap}]
 
 proc place {inst x y orientation} {
@@ -105,3 +110,19 @@ place [dict get $fields 1] [expr {$field_left + $field_width + $field_channel}] 
 
 utl::info FLW 923 [format "Macros: luma channels %.2f um, pair pitch %.2f um, row from x %.2f to %.2f at y %.2f; field channel %.2f um at x %.2f." \
   $luma_channel $pair_pitch [expr {$core_left + $west_strip}] $row_right $row_bottom $field_channel $field_left]
+
+# Keep-outs along the row
+# Every channel's nets turn east or west in the first microns beside the row, and the crossing
+# read data can only pass there or over the macros on M6. Partial blockages at 30% below and above
+# the row keep the global placement from packing cells into those bands. They are removed before
+# legalization, which would otherwise refuse the tap cells under them.
+proc keep_out {left bottom right top} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setMaxDensity 30
+}
+set halo $::env(MACRO_ROWS_HALO_Y)
+set row_left [expr {$core_left + $west_strip - $halo}]
+keep_out $row_left [expr {$row_bottom - 6.48}] [expr {$row_right + $halo}] [expr {$row_bottom - $halo}]
+keep_out $row_left [expr {$row_bottom + $luma_height + $halo}] [expr {$row_right + $halo}] [expr {$row_bottom + $luma_height + 4.32}]

@@ -10,6 +10,16 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only, since the supply grid would hide them
-save_image -width 1600 -display_option {Layers/* false} -display_option {Nets/* false} \
-  -display_option {Instances/* true} $::env(PICTURE_PNG)
+# Cells and macros only, since the supply grid would hide them; a routed layout shows its signal
+# wires on M1 to M7 too (PICTURE_ROUTED=1).
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  set options {}
+  foreach hidden {Nets/Power Nets/Ground Layers/V7 Layers/M8 Layers/V8 Layers/M9 Layers/Pad Instances/Physical/*} {
+    lappend options -display_option [list $hidden false]
+  }
+  save_image -width $width {*}$options $::env(PICTURE_PNG)
+} else {
+  save_image -width $width -display_option {Layers/* false} -display_option {Nets/* false} \
+    -display_option {Instances/* true} $::env(PICTURE_PNG)
+}

@@ -35,10 +35,21 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
-# outline: exactly twice as wide as tall, die and core
-foreach {name box} [list die $die core $core] {
+# outline: the frozen die and core of the flow settings, each exactly twice as wide as tall
+foreach {name box setting} [list die $die DIE_AREA core $core CORE_AREA] {
   if {[$box dx] != 2 * [$box dy]} {
     fail "outline: the $name is [um [$box dx]] x [um [$box dy]] um, not 2:1"
+  }
+  if {![dict exists $settings $setting] || [llength [dict get $settings $setting]] != 4} {
+    fail "outline: the flow settings fix no $setting"
+    continue
+  }
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach value [dict get $settings $setting] actual $corners {
+    if {round($value * $dbu) != $actual} {
+      fail "outline: the $name is [lmap corner $corners {um $corner}] um, not $setting [dict get $settings $setting]"
+      break
+    }
   }
 }
 

@@ -1,0 +1,124 @@
+# After the tree: SRAM clocks, constraints against the tree, and repair at both corners.
+
+source $::env(PNR_TCL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
+# Whether a net carries the plain clock of a port, through buffers only; a gated branch never serves.
+proc plain_clock {net port} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# taps of the core tree: buffer outputs on the plain clk
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || ![sta::is_clock [sta::db_to_sta_pin $output]] || ![plain_clock $net clk]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend taps [list $net [get_property [sta::db_to_sta_pin $output] arrival_max_rise] $x $y]
+}
+
+# SRAM clock buffers
+# Each SRAM gets a buffer of its own beside its clock pin, since its 25 fF pin would slow a shared
+# leaf and every flop on it. The buffer hangs on the tap within 40 um whose arrival, plus about
+# 22 ps through the buffer at the slow corner, comes MACRO_CLOCK_LEAD before the earliest flop that
+# drives the SRAM's inputs. The early clock pays part of the SRAM's 50 ps hold time, which would
+# otherwise take several hold buffers on every input in the channels.
+set lead $::env(MACRO_CLOCK_LEAD)
+set buffer_delay 22.0
+set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set used {}
+set index 0
+foreach {name net_name} $::sram_clocks {
+  set inst [$block findInst $name]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set earliest 1e30
+  foreach start [all_fanin -to $inputs -startpoints_only -flat] {
+    if {[sta::is_clock $start]} {
+      set earliest [expr {min($earliest, [get_property $start arrival_max_rise])}]
+    }
+  }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {[dict exists $used $net] || $distance > 40} {
+      continue
+    }
+    set cost [expr {abs($arrival + $buffer_delay - ($earliest - $lead))}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 931 "Clock tree: no tap of clk within 40 um of $name."
+  }
+  lassign $best cost tap_net arrival distance
+  dict set used $tap_net 1
+
+  # The buffer stands just off the pin edge, where the legalizer finds it a site.
+  set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * round(1.0 * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block "clknet_sram_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  incr index
+  utl::info FLW 932 [format "Clock tree: %s behind %s on %s, tap at %.1f ps, %.1f um away, earliest driving flop at %.1f ps." \
+    $name [$buffer getName] [$tap_net getName] $arrival $distance $earliest]
+}
+global_connect
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(MVR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency > $::env(REPORTS_DIR)/4_clock_latency_pre_repair.rpt
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,5 @@
+# The keep-outs along the macro row only steer the global placement, so they go before legalization.
+
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
