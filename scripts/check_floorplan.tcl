@@ -199,9 +199,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
-        fail "layers: signal net [$net getName] uses [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getName] in {M8 M9}} {
+        fail "layers: signal net [$net getName] uses [[$decoder getLayer] getName]"
         break
       }
     }
