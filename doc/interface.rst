@@ -539,8 +539,9 @@ APB handshake are reset together whichever reset is asserted.
        ``desc_tready``, ``pix_tready`` and ``vec_tvalid`` are low. Blocks in
        flight are lost. An APB transfer that starts while the core is in
        reset completes with PSLVERR and no effect. One in progress when
-       ``rst_n`` falls completes with PSLVERR, and a write to a set register
-       may or may not have taken effect. The set registers keep their
+       ``rst_n`` falls completes either normally, if the core had already
+       carried it out, or with PSLVERR. Either way a write to a set register
+       may have taken effect, and CTRL and STATUS are cleared by the reset. The set registers keep their
        contents, but no set is committed
    * - ``presetn`` low
      - The APB front end and the core end of the handshake are cleared. Core
