@@ -72,9 +72,10 @@ export POST_CTS_TCL = $(flow_dir)/cts_finish.tcl
 include $(project_dir)/tools/pnr.mk
 export CTS_ARGS = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L \
   $(call pnr_cts_limits,60,30)
-# Each SRAM is clocked through a BUFx4 of its own, 55 ps (slow corner) ahead of the flops that drive
-# it, which pays about 30 ps of its hold time at the fast corner (cts_finish.tcl).
-export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Each SRAM is clocked through a BUFx12 of its own, 55 ps (slow corner) ahead of the flops that drive
+# it, which pays about 30 ps of its hold time at the fast corner (cts_finish.tcl). A BUFx4 left 83 ps
+# of slew at the SRAM's 25 fF clock pin.
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_LEAD = 55
 # Repair waits for the constraints to be read against the built tree (cts_finish.tcl). The 5 ps hold
 # margin covers the gap between estimated and extracted wires.

@@ -46,11 +46,11 @@ foreach inst [$block getInsts] {
 # SRAM clock buffers
 # Each SRAM gets a buffer of its own beside its clock pin, since its 25 fF pin would slow a shared
 # leaf and every flop on it. The buffer hangs on the tap within 40 um whose arrival, plus about
-# 22 ps through the buffer at the slow corner, comes MACRO_CLOCK_LEAD before the earliest flop that
+# 20 ps through the buffer at the slow corner, comes MACRO_CLOCK_LEAD before the earliest flop that
 # drives the SRAM's inputs. The early clock pays part of the SRAM's 50 ps hold time, which would
 # otherwise take several hold buffers on every input in the channels.
 set lead $::env(MACRO_CLOCK_LEAD)
-set buffer_delay 22.0
+set buffer_delay 20.0
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set used {}
 set index 0

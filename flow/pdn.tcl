@@ -18,7 +18,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Every rail climbs to each M5 strap, so the stacks' M3 and M4 metal is kept to minimum width and on
+# the routing tracks. Wider or off-track pads cost a track of M4 at every row along each strap, and
+# global routing overflowed on those columns in the crowded strip under the macro row.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4} -min_width_layers {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 # Vias between M6 and M7, and M8 and M9, at the default pitch break the cut spacing rules.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
