@@ -2,10 +2,15 @@
 include = "signoff/mvr.limits.toml"
 design = "design.json"
 
+# layout is the folder of the final layout; a run on a saved copy gives -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+netlist = "build/flow/synth"
+
 [files]
-synth = "build/flow/synth/mvr.v"
-def = "build/flow/final/mvr.def"
-gds = "build/flow/final/mvr.gds"
+synth = "$netlist/mvr.v"
+def = "$layout/mvr.def"
+gds = "$layout/mvr.gds"
 
 [[mode]]
 name = "func"
@@ -70,3 +75,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["vec_tdata[105]", "vec_tdata[106]", "vec_tdata[107]", "vec_tdata[108]", "vec_tdata[109]", "vec_tdata[110]", "vec_tdata[111]", "vec_tdata[112]", "vec_tdata[113]", "vec_tdata[114]", "vec_tdata[115]", "vec_tdata[116]", "vec_tdata[117]", "vec_tdata[118]", "vec_tdata[119]", "vec_tdata[120]", "vec_tdata[121]", "vec_tdata[122]", "vec_tdata[123]", "vec_tdata[124]", "vec_tdata[125]", "vec_tdata[126]", "vec_tdata[127]"]
+reason = "the refined vector word's bits 127 to 105 are zero by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "desc_tdata[126]", "desc_tdata[127]"]
+reason = "byte-address bits, write-data bits that no register holds, and the descriptor's reserved bits are ignored by the interface specification"
+
+# APB handshake and resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_regs.acknowledge"]
+reason = "request and acknowledge toggles of the APB handshake, each through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stages"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stages[1]", "u_core_reset.stages[1]"]
+reason = "each domain's synchronized reset enters the other domain through two plain flops, so both ends of the handshake are reset together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_data", "u_apb_bridge.request_upper", "u_apb_bridge.request_write"]
+reason = "address and data are held from the request toggle until the acknowledge returns, and the core takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "the result is held from the acknowledge toggle until the next request, and the bridge takes it only after its synchronized acknowledge"
