@@ -55,7 +55,16 @@ puts $report $after
 puts $report [expr {$changed ? "repaired and routed again" : "nothing to repair, layout unchanged"}]
 close $report
 
-write_db $::env(ECO_RESULTS)/6_final.odb
-write_def $::env(ECO_RESULTS)/6_final.def
+# An unchanged layout is passed on as the same files, so that sign-off's record of the DEF it judged
+# still matches the next round's input.
+if {$changed} {
+  write_db $::env(ECO_RESULTS)/6_final.odb
+  write_def $::env(ECO_RESULTS)/6_final.def
+} else {
+  foreach name {6_final.odb 6_final.def} {
+    file copy -force $::env(RESULTS_DIR)/$name $::env(ECO_RESULTS)
+    file mtime $::env(ECO_RESULTS)/$name [clock seconds]
+  }
+}
 write_verilog -remove_cells [find_physical_only_masters] $::env(ECO_RESULTS)/6_final.v
 write_sdc $::env(ECO_RESULTS)/6_final.sdc
