@@ -112,10 +112,11 @@ $(handoff_dir)/mvr_ss.lib: $(final)/mvr.gds $(project)/flow/handoff.tcl
 	$(call handoff,fast)
 	cp $(final)/mvr.gds $(handoff_dir)/mvr.gds
 
-# picture of the final layout for the documents
+# picture of the final layout for the documents, cut to 32 colours (about 100 kB)
 $(final)/mvr.png: $(final)/mvr.gds $(project)/flow/picture.tcl
 	cd $(project) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(final)/mvr.def PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=800 PICTURE_ROUTED=1 openroad -no_init -exit flow/picture.tcl > /dev/null
+	convert $@ -colors 32 PNG8:$@
 
 # sign-off's timing, electrical and clock checks of the final layout, between full runs
 flow-signoff-timing: $(final)/mvr.gds
