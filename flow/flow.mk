@@ -75,8 +75,9 @@ $(eval $(call step,5_2_route,do-5_2_route,,5_1_grt))
 $(eval $(call step,5_3_fillcell,do-5_3_fillcell do-5_route do-5_route.sdc,,5_2_route))
 $(eval $(call step,6_final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,flow/final_layers.tcl,5_3_fillcell))
 
-# ECO round on the routed layout. Sign-off's parasitics serve only if its last timing run read this
-# very layout, that is when the final DEF it judged equals the one the round starts from.
+# ECO round on the routed layout, again after each sign-off timing run. Sign-off's parasitics serve only
+# if that run read this very layout, that is when the final DEF it judged equals the one the round
+# starts from.
 eco_results := $(orfs_work)/results/asap7/mvr/eco
 ECO_SIGNOFF ?= $(project)/build/signoff-timing
 eco_spef_dir = $(shell $(PYTHON) -c 'import json, hashlib, sys; \
@@ -84,7 +85,7 @@ eco_spef_dir = $(shell $(PYTHON) -c 'import json, hashlib, sys; \
   print(sys.argv[3] if judged == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else "")' \
   $(ECO_SIGNOFF)/report.json $(results)/6_final.def $(ECO_SIGNOFF)/parasitics 2>/dev/null)
 $(eval $(call key,eco,eco/eco.tcl,6_final))
-$(eco_results)/6_final.odb: $(keys)/eco $(results)/6_final.odb
+$(eco_results)/6_final.odb: $(keys)/eco $(results)/6_final.odb $(wildcard $(ECO_SIGNOFF)/report.json)
 	mkdir -p $(eco_results) $(work)/eco $(orfs_work)/logs/asap7/mvr/eco
 	cd $(project) && ECO_DIR=$(work)/eco ECO_RESULTS=$(eco_results) ECO_SPEF_DIR=$(eco_spef_dir) \
 	  $(orfs_make) run RUN_SCRIPT=$(project)/eco/eco.tcl RUN_LOG_NAME_STEM=eco
