@@ -807,6 +807,17 @@ and R0 like a luma pair. The clocks and resets enter in the middle of the
 south edge, with the APB pins east of them and the scan ports along the rest
 of the edge. The APB bridge and the registers sit behind them.
 
+In the layout the aligners and the SAD array settled in the strip under the
+row rather than east of it, because each macro's read pins take the lower
+37 um of its pin edge and the tile reads leave the channels southward. That
+strip first overflowed the global router (185 tracks). The row was therefore
+raised to leave three fifths of the free height below it (its bottom edge at
+y = 34.02 um), with partial placement blockages in bands above and below it,
+and more of M2 to M4 reserved for the router. The supply via stacks from the
+rails up to each M5 strap are drawn at minimum width on the routing tracks,
+so they no longer cost M3 and M4 tracks under every strap. The records in
+runs/ give the figures.
+
 The known risks are:
 
 - congestion in the SAD array, where each window sample fans out to up to
@@ -838,6 +849,20 @@ decoder and encoder neighbours build their trees under the same cap, so the
 streams between the blocks see no skew between them, and our port registers
 sit at the mean arrival. Clock gates are part of the tree and take
 ``scan_en`` as their test enable. The APB clock has its own small tree.
+
+The tree is built from BUFx12, BUFx16f and BUFx24 buffers with wire values of
+M5, a slew aim of 60 ps at the register pins and a skew bound of 30 ps in the
+builder, which leaves the rest of the 80 ps to routing and to the macros. The
+macros are not leaves of the register tree. Each has a BUFx12 of its own on a
+tap chosen so that its clock arrives about 55 ps (slow corner) ahead of the
+flops that drive it, which pays about 30 ps of the macros' 55 ps hold time at
+the fast corner and saves most of the hold buffers that DR15 counted. After
+the tree the scan chains are reordered leaf by leaf (their membership stays),
+so that most shift paths stay inside one clock leaf.
+
+The layout's own constraints leave ``scan_en`` and ``scan_mode`` free, so that
+the repair sees shift paths and the functional paths together. Sign-off then
+holds them by case analysis in each mode.
 
 At most 32% of the cells may be SLVT. LVT is the base flavour, and SLVT is
 used only where timing needs it.
