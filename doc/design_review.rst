@@ -169,3 +169,37 @@ that covers each case.
      - The luma macros stand upright, R0 and MY only, in four facing pairs in
        one row
      - Floorplan check in CI, macro orientation
+   * - DR22
+     - ``vec_tlast`` was loaded with the output word and had no reset, so it
+       stayed unknown from reset until the first output beat
+     - Minor
+     - ``vec_tlast`` is cleared by the core reset
+     - The four-state reset simulation (``make check-reset-x-rtl``)
+   * - DR23
+     - The timing repair at global route changed the function of 19
+       registers in the forward aligner and the SAD array, so the routed
+       netlist failed every testbench run and sign-off's equivalence check
+     - Serious
+     - No repair at global route; setup and hold are repaired after the
+       clock tree and in the ECO round
+     - Sign-off's equiv and gatesim on the final layout
+   * - DR24
+     - Every picture starts again at slot 0, so where a picture's column
+       count is not a multiple of 16 its last columns share slots with the
+       next picture's first ones, and the first block of the next picture
+       waits about 150 cycles
+     - Minor
+     - None yet. 2160p, 1080p and 720p have column counts divisible by 16.
+       Numbering the slots on from picture to picture would remove the wait
+     - ``workload`` uses a picture size whose column count is a multiple of
+       16; the wait is listed as a known weakness
+   * - DR25
+     - The aligner reads its 13-entry patch rows with 4-bit indexes, so a
+       read could pass the end of the array, where the RTL gives x and two
+       syntheses may give different values
+     - Minor
+     - None yet. The clamp in ``patch_index`` keeps the index at or below the
+       region's high mark, which the search keeps at 12 or less, but no
+       assertion checks it
+     - Equivalence of the layout netlists with the RTL, which treats the x
+       as free
