@@ -58,7 +58,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 6,
+    "seconds": 8,
     "plusargs": [
       "+test=basic",
       "+test=workload",
