@@ -11,12 +11,19 @@ proc leaf {inst} {
 }
 
 # The load on the last flop's output that leads, through repeaters, to the scan output port.
+# The walk stops below a repeater that also drives other loads, because repair can share one
+# buffer between the scan output and functional logic, and moving that buffer's input would
+# take its functional loads along to the new last flop.
 proc port_load {out_net} {
   set load [lindex [$out_net getBTerms] 0]
   set net $out_net
   while {1} {
     lassign [driver_of $net] kind what
     if {$kind ne "pin" || ![is_repeater [$what getInst]]} {
+      return $load
+    }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > 1} {
       return $load
     }
     set load [[$what getInst] findITerm A]
