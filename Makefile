@@ -20,7 +20,7 @@ lock:
 	$(SIGNOFF) lock
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci-early: flow-early
 
