@@ -176,12 +176,13 @@ that covers each case.
      - ``vec_tlast`` is cleared by the core reset
      - The four-state reset simulation (``make check-reset-x-rtl``)
    * - DR23
-     - The timing repair at global route changed the function of 19
-       registers in the forward aligner and the SAD array, so the routed
-       netlist failed every testbench run and sign-off's equivalence check
+     - The scan reorder after the clock tree moved the input of a buffer
+       that repair had shared between a scan output and functional logic, so
+       an inverter of the forward aligner read ``stream_columns[31]`` instead
+       of ``window[228]``. The routed netlist failed every testbench run and
+       sign-off's equivalence check (19 registers)
      - Serious
-     - No repair at global route; setup and hold are repaired after the
-       clock tree and in the ECO round
+     - The reorder stops below any repeater with more than one load
      - Sign-off's equiv and gatesim on the final layout
    * - DR24
      - Every picture starts again at slot 0, so where a picture's column

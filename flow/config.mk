@@ -83,9 +83,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 
 # global route
-# No repair at global route. On the R8 layout the repair at this stage changed the function of 19
-# registers of the aligner and the SAD array (sign-off's equiv and gatesim), while the netlist after the
-# clock tree was proved equal to the RTL. Setup and hold are repaired after the tree and met with margin.
+# No repair at global route. Setup and hold are repaired after the tree with margin, and the ECO round
+# repairs what extraction of the routed layout shows.
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
