@@ -118,3 +118,7 @@ reason = "address and data are held from the request toggle until the acknowledg
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "the result is held from the acknowledge toggle until the next request, and the bridge takes it only after its synchronized acknowledge"
+
+[[retimed]]
+registers = ["u_scaler.negative*", "u_scaler.partial_minus*"]
+reason = "synthesis rebuilds the sign handling of the scaler's partial products around these registers; the equivalence checker proves the placed netlist equal to the RTL in CI"

@@ -1,0 +1,97 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS in ``func`` for
+setup and at FF for hold, in ps. Overflow is the global router's, counted
+after its repairs. Area is the cells' area without fill, decap and taps.
+Each run has its record beside this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - P0
+     - c0df1d2
+     - placement
+     - +54.3
+     - 0
+     - -19.3
+     - 185 (estimate)
+     -
+     - 8,726 (synthesis)
+     - 57,925
+     - Trial placement at 889 ps
+   * - R1
+     - 2376ad7
+     - clock tree
+     - +20.1
+     - 0
+     - +6.1
+     -
+     -
+     -
+     -
+     - Clock tree, hold and the first routed layouts
+   * - R5
+     - 2376ad7
+     - GDS
+     - +44.8 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 52
+     - 0
+     - 11,600
+     - 58,800
+     - Clock tree, hold and the first routed layouts
+   * - R8
+     - a07206e
+     - GDS, whole sign-off
+     - +53.3 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0
+     - 11,601
+     - 58,818
+     - First whole sign-off
+   * - R9
+     - 045a61c
+     - GDS, sign-off up to ir (stopped)
+     - +53 (sign-off)
+     - 0
+     - pass (sign-off)
+     - 0
+     - 0
+     -
+     -
+     - First whole sign-off
+   * - R10
+     - 9b370dc
+     - GDS, whole sign-off
+     - +50.5 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 11,573
+     - 58,957
+     - First whole sign-off
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 12b82cd, the last change to rtl/ (``vec_tlast``
+reset). The frozen outline is a die of 281.34 x 140.67 um (39,576 um2) with a
+core of 277.02 x 138.51 um, twice as wide as tall, at 53.9% starting
+utilization (8,726 um2 of cells and 11,938 um2 of macros). From here an RTL
+change needs a reason from a report, a review finding or a failing test.
