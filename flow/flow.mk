@@ -149,8 +149,8 @@ check = cd $(project) && CHECK_DB=$(results)/$(1).odb CHECK_SDC=$(2) CHECK_LEGAL
 floorplan_check = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(work)/$(1)/mvr.def CHECK_NETLIST=$(netlist) \
   CHECK_REPORT=$(reports)/floorplan_$(1).txt openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
-.PHONY: ci-flow flow-checks flow-floorplan-check flow-eqcheck
-ci-flow: flow-checks flow-floorplan-check flow-eqcheck
+.PHONY: ci-flow flow-checks flow-floorplan-check flow-equivalence
+ci-flow: flow-checks flow-floorplan-check flow-equivalence
 
 flow-checks: $(work)/$(ci_stage)/mvr.def
 	mkdir -p $(reports)
@@ -161,8 +161,8 @@ flow-floorplan-check: $(work)/$(ci_stage)/mvr.def
 	mkdir -p $(reports)
 	$(call floorplan_check,$(ci_stage))
 
-flow-eqcheck: $(work)/$(ci_stage)/mvr.def
-	$(call equivalence,$(RTL_FILES),$(work)/$(ci_stage)/mvr_noscan.v,$(synth_dir),$(work)/eqcheck,$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))
+flow-equivalence: $(work)/$(ci_stage)/mvr.def
+	$(call equivalence,$(RTL_FILES),$(work)/$(ci_stage)/mvr_noscan.v,$(synth_dir),$(work)/equivalence,$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))
 
 # sign-off's early check of the constraints and taps on the placed DEF
 flow-early: $(work)/$(ci_stage)/mvr.def
