@@ -76,8 +76,10 @@ R10 ended with 25 checks passed and SIGNOFF FAIL:
 
 The 6 scaler registers sit where synthesis rebuilds the sign handling of the
 partial products. The equivalence checker proves the netlist of the placed
-design equal to the RTL, so they are listed as retimed. A run with
-``--record`` on the same layout (R11) follows.
+design equal to the RTL, so they are listed as retimed. R11, a whole run
+with ``--record`` on the same layout, then passed ``rtl`` (7 of 7) and wrote
+``runs/signoff.csv``. Its ``mutants`` check failed only on a stale pending row
+(``nothing fails under the pending row mvr:mutants``), which was removed.
 
 The project's own checks on the R10 layout (``make checks``) all passed:
 scan shift through the 16 chains (18,003 flops, longest 1,197), the

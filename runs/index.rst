@@ -86,6 +86,17 @@ Each run has its record beside this page.
      - 11,573
      - 58,957
      - First whole sign-off
+   * - R11
+     - 9b370dc
+     - whole sign-off with --record
+     - +50.5 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 11,573
+     - 58,957
+     - First whole sign-off
 
 RTL freeze
 ----------
