@@ -551,6 +551,10 @@ APB handshake are reset together whichever reset is asserted.
    * - Both low
      - As ``rst_n`` and ``presetn`` together
 
+Both resets must be applied once after power-up. Until then the state of
+every flop, and so every output, is undefined, and no rule of this document
+applies.
+
 Both resets must stay low for at least 20 ns (four ``pclk`` periods) while
 both clocks run. After ``rst_n`` rises the core takes up to 4 ``clk`` cycles
 to leave reset. An APB access that starts within 4 ``pclk`` periods of the
