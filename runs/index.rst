@@ -97,6 +97,28 @@ Each run has its record beside this page.
      - 11,573
      - 58,957
      - First whole sign-off
+   * - R12
+     - 15d9780
+     - whole sign-off (layout of R10)
+     - +50.5 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 11,573
+     - 58,957
+     - Signed off
+   * - R13
+     - 15d9780
+     - clean clone to GDS, whole sign-off
+     - +50.5 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 11,573
+     - 58,957
+     - Signed off
 
 RTL freeze
 ----------
