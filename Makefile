@@ -26,6 +26,7 @@ ci-early: flow-early
 
 # the full rebuild from a clean checkout to GDS, sign-off, and the checks that sign-off does not make
 signoff: flow-final signoff-run
+	$(MAKE) --no-print-directory flow-equivalence-final
 	$(MAKE) --no-print-directory checks
 
 signoff-run:

@@ -100,18 +100,9 @@ $(final)/mvr.gds: $(eco_results)/6_final.odb
 	cp $(eco_results)/6_final.v $(final)/mvr.v
 	cp $(eco_results)/6_final.gds $(final)/mvr.gds
 
-# hand-off views: abstract, netlist, constraints and parasitics, then a timing model for each corner
-handoff_dir := $(work)/views
-handoff = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(final)/mvr.odb HANDOFF_DIR=$(handoff_dir) \
-  HANDOFF_VT="$(patsubst %VT,%,$(CELL_VT))" HANDOFF_SPEF=$(handoff_dir)/mvr.spef HANDOFF_VIEW=$(1) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/handoff.tcl > $(handoff_dir)/handoff_$(1).log 2>&1 \
-  || { tail -20 $(handoff_dir)/handoff_$(1).log; exit 1; }
-$(handoff_dir)/mvr_ss.lib: $(final)/mvr.gds $(project)/flow/handoff.tcl
-	mkdir -p $(handoff_dir)
-	$(call handoff,abstract)
-	$(call handoff,slow)
-	$(call handoff,fast)
-	cp $(final)/mvr.gds $(handoff_dir)/mvr.gds
+# hand-off views of the final layout, and the equivalence of its netlist with the RTL
+include $(project)/flow/handoff.mk
+include $(project)/flow/equivalence.mk
 
 # picture of the final layout for the documents, cut to 32 colours (about 100 kB)
 $(final)/mvr.png: $(final)/mvr.gds $(project)/flow/picture.tcl

@@ -27,7 +27,7 @@ openroad_run := cd $(checks_project) && PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD)
 export SIMULATE OPENROAD PLATFORM_DIR
 
 check_targets := check-sram-models check-reset-x-rtl check-reset-x-netlist check-scan-shift check-clock-tree \
-  check-clock-slew check-slvt check-outline check-pins
+  check-clock-slew check-slvt check-outline check-pins check-views
 
 .PHONY: checks $(check_targets) checks-clean
 checks:
@@ -129,6 +129,9 @@ check-outline:
 
 check-pins:
 	@$(call layout_check,pin-edges,check_pins.tcl)
+
+# hand-off views against each other and against the flat timing
+include $(checks_project)/scripts/views.mk
 
 checks-clean:
 	rm -rf $(checks_dir)
