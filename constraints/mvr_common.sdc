@@ -17,6 +17,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
+# clock-path transition
+# Sign-off holds register clock pins to 60 ps at the typical corner. The tree's buffers are 1.21 to 1.47
+# times slower at the slow corner, so 60 ps there is about 73 ps here; we keep 3 ps of that for the gap
+# between the tree builder's wire estimates and extraction.
+set_max_transition 70 -clock_path [all_clocks]
+
 # drive and load at every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -74,13 +80,23 @@ set crossing_bound 889
 
 # asynchronous resets
 # rst_n and presetn are asserted at any time and released through the reset synchronizers, so only the
-# delay to their first flops is bounded and hold does not apply.
+# delay to their first flops is bounded and hold does not apply. Each port reaches exactly the clear pins
+# of its synchronizer's two flops; the timer does not continue through their clear arcs, and every path
+# from a synchronizer's output is timed from its clock.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock crossings
 # Between clk and pclk only synchronizers sample, and the APB address and data that they qualify are held
 # stable behind them. The bound keeps those wires within a core period, and hold does not apply.
+# From pclk these paths end at 4,200 core endpoints: the two register sets (4,096 flops), the picture
+# size, hop and control registers, the response register and the first stages of the request and reset
+# synchronizers. They start at the bridge's held request address and data, its request toggle, or the
+# APB reset synchronizer. Another 30 of them are the scaler's multiplicands, which the request address
+# reaches through the factor table's shared read port. Whenever a multiplicand loads from that port,
+# lookup_valid has switched the port to the scaler's own index, so the address is never taken there.
+# From clk the paths end at 35 APB endpoints: the read data and error flops, loaded from the held
+# response, and the first stages of the acknowledge and reset synchronizers.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

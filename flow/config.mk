@@ -67,11 +67,14 @@ export TNS_END_PERCENT = 100
 # larger buffers let the builder even out the branches behind the 1,455 clock gates. The slew aim is
 # the sign-off limit at typical, met here at the slow corner. The builder may spend 30 ps of skew,
 # which leaves the rest of the 80 ps target to routing and the SRAMs' early clock.
+# Trunk wires get a buffer every 50 um at most. Left alone, a 130 um branch of the trunk reached 87 ps
+# at the slow corner, over the 70 ps clock-path limit of the constraints; the shorter spans cost about
+# 50 ps of insertion delay.
 export PRE_CTS_TCL = $(flow_dir)/cts_prepare.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_finish.tcl
 include $(project_dir)/tools/pnr.mk
 export CTS_ARGS = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L \
-  $(call pnr_cts_limits,60,30)
+  -distance_between_buffers 50 $(call pnr_cts_limits,60,30)
 # Each SRAM is clocked through a BUFx12 of its own, 55 ps (slow corner) ahead of the flops that drive
 # it, which pays about 30 ps of its hold time at the fast corner (cts_finish.tcl). A BUFx4 left 83 ps
 # of slew at the SRAM's 25 fF clock pin.
