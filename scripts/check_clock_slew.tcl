@@ -42,7 +42,7 @@ set figure [format "worst clock-pin slew %.1f ps (%s) over %d corners and modes%
 if {[llength $problems]} {
   puts "FAIL clock-slew: [join $problems {; }]; $figure"
 } elseif {!$limited} {
-  puts "PASS clock-slew: the constraints set no clock-path slew limit; $figure"
+  puts "FAIL clock-slew: the constraints set no clock-path slew limit; $figure"
 } else {
   puts "PASS clock-slew: every clock pin within its limit; $figure"
 }

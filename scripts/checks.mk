@@ -74,7 +74,8 @@ clock_inputs := $(wildcard $(CHECKS_DEF)) $(wildcard $(checks_project)/constrain
   $(addprefix $(checks_project)/scripts/,layout_read.tcl clock_measure.tcl) $(clock_key)
 clock_spef := $(if $(filter placement,$(CHECKS_PARASITICS)),,$(clock_dir)/mvr.spef)
 tree_reports := $(clock_dir)/slow_func.txt $(clock_dir)/fast_func.txt
-slew_reports := $(tree_reports) $(clock_dir)/slow_shift.txt $(clock_dir)/fast_shift.txt
+slew_reports := $(tree_reports) $(clock_dir)/slow_shift.txt $(clock_dir)/fast_shift.txt \
+  $(clock_dir)/typical_func.txt $(clock_dir)/typical_shift.txt
 
 .PHONY: checks-force
 checks-force:

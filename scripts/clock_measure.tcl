@@ -1,5 +1,5 @@
 # Insertion delay and skew of the clock CLOCK_NAME, and the slew at every clock pin, in the layout
-# LAYOUT_DEF at one corner (CLOCK_CORNER, slow or fast) in one mode (CLOCK_MODE, with its constraints
+# LAYOUT_DEF at one corner (CLOCK_CORNER, slow, typical or fast) in one mode (CLOCK_MODE, with its constraints
 # CLOCK_SDC). CLOCK_PARASITICS names the extracted SPEF, or is "placement" for an estimate before
 # routing. Writes CLOCK_REPORT.
 
@@ -10,7 +10,7 @@ set mode $::env(CLOCK_MODE)
 set parasitics $::env(CLOCK_PARASITICS)
 
 # Liberty of every flavour at the corner
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set libraries {}
 foreach group {AO INVBUF OA SIMPLE SEQ} {
   foreach flavour {LVT RVT SLVT} {
