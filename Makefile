@@ -10,11 +10,15 @@ CHECKS_SYNTH_NETLIST ?= $(project)/build/flow/synth/mvr.v
 include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-function ci-early signoff signoff-run lock
+.PHONY: ci ci-parts ci-function ci-early signoff signoff-run lock
 
 # every landing: the specification's checks of the sources, the flow through global placement,
 # equivalence of its netlist, the early sign-off of the placed DEF and the floorplan check
-ci: lock ci-function ci-flow ci-early
+# The sources' checks run beside the flow, and the placed design's checks beside each other.
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
+
+ci-parts: lock ci-function ci-flow ci-early
 
 lock:
 	$(SIGNOFF) lock
