@@ -8,7 +8,7 @@ libs=${PLATFORM_DIR}/lib/NLDM
 # eqcheck refuses paths through links and inputs in its own folder.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/ref" "$work/net" "$work/hints"
+rm -rf "$work/ref" "$work/net" "$work/hints" "$work/report.json" "$work/eqcheck.log" "$work/run.log"
 mkdir -p "$work/ref" "$work/net"
 cp "$netlist" "$work/net/mvr.v"
 cp -r "$synth/hints" "$work/hints"
@@ -26,7 +26,8 @@ done
 
 # The reference loses the scan outputs, which the RTL ties off and the layout drives.
 gatesyn ref --top mvr "${lib_args[@]}" --remove-port scan_out --threads "$threads" \
-  --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $rtl > "$work/ref.log" 2>&1
+  --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $rtl > "$work/ref.log" 2>&1 \
+  || { echo "equivalence: FAIL, the reference was not written (ref.log)"; exit 5; }
 
 # Where the RTL leaves a value open (an x, an undriven net, a full or parallel case), the netlist may
 # take any value there.
@@ -60,4 +61,42 @@ cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
-exit $status
+
+# Exit 0 alone does not pass: the report must also show every compare point proved. The last line
+# printed is the outcome.
+python3 - "$status" "$wall" <<'PY'
+import json, sys
+
+status, wall = int(sys.argv[1]), sys.argv[2]
+kinds = {1: "not equivalent", 2: "no answer", 3: "netlist refused", 4: "job refused", 5: "checker could not run"}
+
+
+def fail(reason):
+    print(f"equivalence: FAIL, {' '.join(reason.split())[:300]}")
+    sys.exit(1)
+
+
+try:
+    report = json.load(open("report.json"))
+except (OSError, ValueError):
+    fail(f"no report (checker exit {status}, run.log)")
+
+why = report.get("why") or "see run.log"
+if status != 0:
+    kind = kinds.get(status, f"checker exit {status}")
+    if report.get("budget") == "wall":
+        why = f"the wall budget of {wall} s ran out"
+    fail(f"{kind}: {why}")
+
+comparison = report.get("comparison", {})
+points = [design.get("compare_points", {}) for design in report.get("designs", [])]
+open_points = sum(p.get("open", 0) + p.get("broken", 0) + p.get("one_sided", 0) for p in points)
+comparable = comparison.get("compare_points_comparable", 0)
+compared = comparison.get("compare_points_compared", -1)
+if report.get("verdict") != "EQUIVALENT" or report.get("end") != "pass":
+    fail(f"checker exit 0 but verdict {report.get('verdict')} ({report.get('end')})")
+if comparison.get("differences_found", 0) or compared != comparable or comparable == 0 or open_points:
+    fail(f"partial proof: {compared} of {comparable} compare points compared, {open_points} open, broken or one-sided")
+wall_s = report.get("resources", {}).get("wall_s", 0)
+print(f"equivalence: PASS, {compared} compare points proved in {wall_s:.0f} s")
+PY
