@@ -185,7 +185,7 @@ flow-grt: $(results)/5_1_grt.odb
 flow-route: $(results)/5_3_fillcell.odb
 flow-eco: $(eco_results)/6_final.odb
 flow-layout: $(final)/mvr.gds
-flow-views: $(handoff_dir)/mvr_ss.lib
+flow-views:
 flow-final: $(final)/mvr.gds $(handoff_dir)/mvr_ss.lib $(final)/mvr.png
 flow-congestion: $(work)/3_5_place_dp/congestion.rpt
 flow-picture: $(work)/3_5_place_dp/placement.png
