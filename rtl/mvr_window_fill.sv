@@ -3,6 +3,8 @@
 // packet's slot is claimed. Luma beats then go to the window cache in their
 // reference's write phases, field beats go whole to the chain unit, and the
 // slot's tag turns complete once the chain unit has written both fields.
+// The pins reach flops only, the ready flop through its last gate, and the
+// FIFO counts a beat from its sampled handshake in the next cycle.
 module mvr_window_fill (
   input  logic                clk,
   input  logic                rst_n,
@@ -68,14 +70,27 @@ module mvr_window_fill (
   logic [1:0][1:0]   beat_dest;
   logic [1:0][14:0]  beat_user;
   logic [1:0]        beat_last;
+  logic              sampled_valid;
+  logic              sampled_ready;
+  logic              taken;
+  logic              write_base;
   logic              write_ptr;
   logic              read_ptr;
+  logic [1:0]        count_base;
   logic [1:0]        beat_count;
-  logic [1:0]        count_next;
-  logic              holding;
-  logic              picture_ending;
-  logic              accept;
+  logic [1:0]        count_kept;
   logic              pop;
+
+  // ready and picture end
+  logic              holding;
+  logic              hold_idle;
+  logic              hold_beat;
+  logic              hold_last;
+  logic              final_load;
+  logic              sampled_final;
+  logic              ending;
+  logic              ending_clear;
+  logic              picture_ending;
 
   logic              head_valid;
   logic [511:0]      head_data;
@@ -149,12 +164,18 @@ module mvr_window_fill (
   // The register holds the inverse of pix_tready, so that the flop's
   // inverting output drives the pin directly.
   assign pix_tready = !holding;
-  assign accept = pix_tvalid && pix_tready;
+
+  // The pointer and count flops hold their values before the last cycle's
+  // beat, which is added back from the sampled handshake. pix_tvalid thus
+  // meets no logic on its way to a flop but the last gate of holding.
+  assign taken = sampled_valid && sampled_ready;
+  assign write_ptr = write_base ^ taken;
+  assign beat_count = count_base + 2'(taken);
+  assign count_kept = beat_count - 2'(pop);
   assign head_valid = beat_count != 2'd0;
   assign head_data = beat_data[read_ptr];
   assign head_user = beat_user[read_ptr];
   assign head_last = beat_last[read_ptr];
-  assign count_next = beat_count + 2'(accept) - 2'(pop);
 
   // The entry under the write pointer is free whenever pix_tready is high, so
   // it loads on pix_tready alone and the pins see no enable logic.
@@ -169,35 +190,59 @@ module mvr_window_fill (
     end
   end
 
+  // The sampled valid has no reset, because sampled_ready masks it until the
+  // first beat can be taken.
+  always_ff @(posedge clk) begin
+    sampled_valid <= pix_tvalid;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 1'b0;
+      sampled_ready <= 1'b0;
+      write_base <= 1'b0;
       read_ptr <= 1'b0;
-      beat_count <= 2'd0;
-      holding <= 1'b1;
+      count_base <= 2'd0;
     end else begin
-      if (accept) begin
-        write_ptr <= !write_ptr;
-      end
+      sampled_ready <= pix_tready;
+      write_base <= write_ptr;
       if (pop) begin
         read_ptr <= !read_ptr;
       end
-      beat_count <= count_next;
-      holding <= count_next == 2'd2 || state_next == OPEN || picture_ending || (accept && pix_tlast && state == LOAD && final_column);
+      count_base <= count_kept;
+    end
+  end
+
+  // ready for the next cycle
+  // Each case of the beat now at the pins is decided ahead, so pix_tvalid
+  // and pix_tlast only pick one of three results in front of the ready flop.
+  assign final_load = state == LOAD && final_column;
+  assign hold_idle = count_kept == 2'd2 || state_next == OPEN || picture_ending;
+  assign hold_beat = hold_idle || (!holding && count_kept == 2'd1);
+  assign hold_last = hold_beat || (!holding && final_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding <= 1'b1;
+    end else begin
+      holding <= pix_tvalid ? (pix_tlast ? hold_last : hold_beat) : hold_idle;
     end
   end
 
   // The stream stops once the last beat of a picture is taken, since the next
   // beat would start a picture that may have no register set yet. A packet
-  // that turns out malformed lets it go on.
+  // that turns out malformed lets it go on. The flag sees the last beat one
+  // cycle late, from its FIFO entry, and holding covers that cycle. Its two
+  // samples take no reset, because ending and taken are 0 after one.
+  assign picture_ending = !ending_clear && (ending || (taken && beat_last[write_base] && sampled_final));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      picture_ending <= 1'b0;
-    end else if (take_set || drop_malformed) begin
-      picture_ending <= 1'b0;
-    end else if (accept && pix_tlast && state == LOAD && final_column) begin
-      picture_ending <= 1'b1;
+      ending <= 1'b0;
+    end else begin
+      ending <= picture_ending;
     end
+    ending_clear <= take_set || drop_malformed;
+    sampled_final <= final_load;
   end
 
   // register set
