@@ -87,9 +87,18 @@ module mvr_aligner #(
 
   // A block's region goes into the bank of its parity, which is the new
   // value of parity from the cycle after start.
+  // Path B indexes the patch from region[parity] in every cycle, so both
+  // banks start from a region that lies inside the patch.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region <= '{default: '{col_base: 5'd0, col_high: 4'd12, row_base: 5'd0, row_high: 4'd12}};
+    end else if (start) begin
+      region[!parity] <= '{col_base, col_high, row_base, row_high};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      region[!parity] <= '{col_base, col_high, row_base, row_high};
       region_col_odd[!parity] <= col_odd;
       region_row_odd[!parity] <= row_odd;
     end
@@ -144,15 +153,26 @@ module mvr_aligner #(
 
   // path A: patch row of region row r, one cycle ahead, and the patch
   // columns of the block's region
+  // Path A stops at region row 9 and stays there until the next block, since
+  // a row past 9 can index beyond the 13 rows of the patch.
   always_ff @(posedge clk) begin
-    if (since[STREAM_DELAY - 2]) begin
-      stream_parity <= parity;
+    if (!rst_n) begin
+      stream_row <= 4'd9;
+      stream_index <= 4'd0;
+      stream_columns <= '0;
+    end else if (since[STREAM_DELAY - 2]) begin
       stream_row <= 4'd2;
       stream_index <= patch_index(head_region.row_base, 4'd2, head_region.row_high);
       stream_columns <= head_columns;
-    end else begin
+    end else if (stream_row != 4'd9) begin
       stream_row <= stream_row + 4'd1;
       stream_index <= patch_index(stream_row_base, stream_row + 4'd1, stream_row_high);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (since[STREAM_DELAY - 2]) begin
+      stream_parity <= parity;
     end
   end
 
@@ -211,5 +231,14 @@ module mvr_aligner #(
 
   // region rows 0 and 1 lie in the top half of the patch
   assert property (@(posedge clk) disable iff (!rst_n) since[STREAM_DELAY - 2] || since[STREAM_DELAY - 1] |-> head_index < 4'd5);
+
+  // Patch rows and columns hold 13 samples, but their indexes have four bits.
+  // Every read, used or not, stays inside the patch from the reset on.
+  stream_row_bound: assert property (@(posedge clk) disable iff (!rst_n) stream_index < 4'd13);
+
+  for (genvar j = 0; j < 10; j++) begin : column_bound
+    head_bound: assert property (@(posedge clk) disable iff (!rst_n) head_columns[j] < 4'd13);
+    stream_bound: assert property (@(posedge clk) disable iff (!rst_n) stream_columns[j] < 4'd13);
+  end
 
 endmodule
