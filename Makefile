@@ -33,5 +33,6 @@ signoff: flow-final signoff-run
 	$(MAKE) --no-print-directory flow-equivalence-final
 	$(MAKE) --no-print-directory checks
 
+# SIGNOFF_ARGS=--record after a change that moves the figures, --release for a release
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/mvr
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/mvr

@@ -121,4 +121,4 @@ reason = "the result is held from the acknowledge toggle until the next request,
 
 [[retimed]]
 registers = ["u_scaler.negative*", "u_scaler.partial_minus*"]
-reason = "synthesis rebuilds the sign handling of the scaler's partial products around these registers; the equivalence checker proves the placed netlist equal to the RTL in CI"
+reason = "synthesis rebuilds the sign handling of the scaler's partial products around these registers; the equivalence checker proves the placed netlist equal to the RTL in CI, and the final routed netlist in make signoff"
