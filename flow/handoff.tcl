@@ -33,7 +33,12 @@ switch $view {
     set kept {}
     set section ""
     set keep 1
+    set pin ""
     foreach line $text {
+      regexp {^  PIN (\S+)$} $line -> pin
+      if {$pin in {clk pclk} && $line eq "    USE SIGNAL ;"} {
+        set line "    USE CLOCK ;"
+      }
       if {[regexp {^  PIN (VDD|VSS)$} $line]} {
         set section supply
       } elseif {[regexp {^  OBS$} $line]} {
