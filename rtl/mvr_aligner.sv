@@ -91,7 +91,7 @@ module mvr_aligner #(
   // banks start from a region that lies inside the patch.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      region <= '{default: '{col_base: 5'd0, col_high: 4'd12, row_base: 5'd0, row_high: 4'd12}};
+      region <= {2{region_t'{5'd0, 4'd12, 5'd0, 4'd12}}};
     end else if (start) begin
       region[!parity] <= '{col_base, col_high, row_base, row_high};
     end
