@@ -67,14 +67,17 @@ export TNS_END_PERCENT = 100
 # larger buffers let the builder even out the branches behind the 1,455 clock gates. The slew aim is
 # the sign-off limit at typical, met here at the slow corner. The builder may spend 30 ps of skew,
 # which leaves the rest of the 80 ps target to routing and the SRAMs' early clock.
-# Trunk wires get a buffer every 50 um at most. Left alone, a 130 um branch of the trunk reached 87 ps
-# at the slow corner, over the 70 ps clock-path limit of the constraints; the shorter spans cost about
-# 50 ps of insertion delay.
+# Trunk nets route on M6 and M7 and get a buffer every 65 um at most. Left alone on M5, a 130 um
+# branch of the trunk reached 87 ps at the slow corner, over the 70 ps clock-path limit of the
+# constraints. Spans of 50 um on M5 met the limit but took the insertion delay to 364 ps. A micron of
+# M6 or M7 has about 0.55 times the RC of M5, so a 65 um span there is as fast as 50 um on M5.
 export PRE_CTS_TCL = $(flow_dir)/cts_prepare.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_finish.tcl
 include $(project_dir)/tools/pnr.mk
+export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_TRUNK_LAYERS = M6-M7
 export CTS_ARGS = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L \
-  -distance_between_buffers 50 $(call pnr_cts_limits,60,30)
+  -distance_between_buffers 65 $(call pnr_cts_limits,60,30)
 # Each SRAM is clocked through a BUFx12 of its own, 55 ps (slow corner) ahead of the flops that drive
 # it, which pays about 30 ps of its hold time at the fast corner (cts_finish.tcl). A BUFx4 left 83 ps
 # of slew at the SRAM's 25 fF clock pin.

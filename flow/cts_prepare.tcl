@@ -3,6 +3,10 @@
 # The platform estimates every wire at 51 ohm/um, and the tree runs mostly on M5 at 19.
 set_wire_rc -clock -layer M5
 
+# Trunk nets, which reach no register or macro, go on M6 and M7, where a micron of wire has about half
+# the RC of M5. The builder prices them on those layers.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+
 # SRAM clock pins
 # The builder would balance the SRAMs as plain sinks, against the flops at their pins' far side. They
 # come off the clock here and go back onto the register tree once it stands (cts_finish.tcl).

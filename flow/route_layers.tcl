@@ -4,3 +4,6 @@
 foreach {layer share} {M2 0.4 M3 0.3 M4 0.25 M5 0.1 M6 0.1 M7 0.1} {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# clock trunks on the upper layers, as the tree was built for them
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
