@@ -17,12 +17,33 @@ foreach sram {fakeram_256x128 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$sram.lib
 }
 
-set internal {}
+set origin {}
 if {$side eq "flat"} {
   read_verilog $views/mvr.v
   link_design mvr
   read_spef $views/mvr_[string tolower $corner].spef
   read_sdc $views/mvr_func.sdc
+
+  # Each clock's budgets count from the clock pin that the resolved constraints name as reference, late
+  # for setup and early for hold. The model is timed from the same origins.
+  set file [open $views/mvr_func.sdc]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> kind name pin]} {
+      dict set reference $name $pin
+    }
+  }
+  close $file
+  report_worst_slack -max > /dev/null
+  set origins [open $::env(VIEWS_FIGURES).origin w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $reference $name]} {
+      error "the resolved constraints name no reference pin for $name"
+    }
+    set arrival [get_property [get_pins [dict get $reference $name]] [expr {$delay eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+    puts $origins [list $name $arrival [dict get $reference $name]]
+  }
+  close $origins
 } else {
   read_liberty $views/mvr_[string tolower $corner].lib
   set cell [get_lib_cells -quiet */mvr]
@@ -63,23 +84,26 @@ if {$side eq "flat"} {
   set ::clock_tree_built 1
   read_sdc constraints/mvr_func.sdc
 
-  # The budgets count from the register nearest the mean clock arrival. Here that register is the model
-  # itself, at its clock pin, so each figure moves by the model's internal clock latency, late for setup
-  # and early for hold.
+  # Here the budgets count from the model's own clock pin, with the clock ideal at the port. The chip
+  # counts them from the mean arrival inside the macro, as the flat timing does, so each figure moves by
+  # the flat session's origin of its clock.
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set reference [at_mean_arrival $name]
     if {[llength $reference] != 4 || [get_full_name [lindex $reference end]] ne "u_mvr/$name"} {
       error "the budgets of $name do not count from the model's clock pin ($reference)"
     }
-    sta::redirect_string_begin
-    report_clock_latency -include_internal_latency -clock $clock
-    set text [sta::redirect_string_end]
-    if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+internal clock latency} $text -> early late]} {
-      error "no internal clock latency of $name in the model"
-    }
-    dict set internal $name [expr {$delay eq "max" ? $late : $early}]
   }
+  set path $::env(VIEWS_WORK)/flat_$corner.origin
+  if {![file readable $path]} {
+    error "no clock origins of the flat timing at $corner ($path)"
+  }
+  set file [open $path]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name arrival
+    dict set origin $name $arrival
+  }
+  close $file
 }
 
 # Worst slack of the paths from an interface's inputs to registers and from registers to its outputs,
@@ -106,7 +130,7 @@ foreach {interface pattern} {desc desc_* pix pix_* vec vec_* apb apb_* scan scan
       set slack [get_property $end slack]
       if {$side eq "model"} {
         # a later origin delays an input's launch and an output's capture
-        set shift [dict get $internal [get_name [get_property $end $port_clock]]]
+        set shift [dict get $origin [get_name [get_property $end $port_clock]]]
         set slack [expr {($direction eq "input") == ($delay eq "max") ? $slack - $shift : $slack + $shift}]
       }
       if {$worst eq "" || $slack < [lindex $worst 0]} {

@@ -1,7 +1,7 @@
 # Verdict of the views check: check_views_verdict.tcl PORTS_REPORT FIGURES_DIR SETUP_TOLERANCE HOLD_TOLERANCE
 # FIGURES_DIR holds flat_SS, model_SS, flat_FF and model_FF from check_views_timing.tcl.
 
-lassign $argv ports_report figures_dir tolerance(SS) tolerance(FF)
+lassign $argv ports_report figures_dir tolerance(SS) tolerance(FF) origin_limit
 
 proc lines {path} {
   set file [open $path]
@@ -40,7 +40,12 @@ proc figures {path} {
   return $found
 }
 
+# The model and the flat timing may count the budgets from origins a few ps apart, which moves every
+# input one way and every output the other by the same amount. That common offset is taken out first
+# (the median over the interfaces) and held to the port-skew limit; what remains must lie within the
+# tolerance.
 set worst {SS 0 FF 0}
+set offsets {}
 set compared 0
 foreach corner {SS FF} {
   set check [dict get {SS setup FF hold} $corner]
@@ -49,6 +54,7 @@ foreach corner {SS FF} {
   if {![dict size $flat]} {
     lappend faults "no flat figures at $corner"
   }
+  set pairs {}
   dict for {key figure} $flat {
     lassign $key interface direction
     if {![dict exists $model $key]} {
@@ -63,24 +69,43 @@ foreach corner {SS FF} {
       continue
     }
     incr compared
-    set difference [expr {[lindex $other 0] - [lindex $figure 0]}]
-    if {abs($difference) > abs([dict get $worst $corner])} {
-      dict set worst $corner $difference
-    }
-    if {abs($difference) > $tolerance($corner)} {
-      lappend faults [format "%s %ss: %s slack %.1f ps in the %s model against %.1f ps flat (%s), over the %s ps tolerance" \
-        $interface $direction $check [lindex $other 0] $corner [lindex $figure 0] [lindex $figure 1] $tolerance($corner)]
-    }
+    set sign [expr {$direction eq "input" ? -1 : 1}]
+    lappend pairs [list $interface $direction $figure $other [expr {$sign * ([lindex $other 0] - [lindex $figure 0])}]]
   }
   foreach key [dict keys $model] {
     if {![dict exists $flat $key]} {
       lappend faults "the flat netlist has no [lindex $key 1] paths of [lindex $key 0] at $corner"
     }
   }
+  if {![llength $pairs]} {
+    continue
+  }
+
+  set shifts [lsort -real [lmap pair $pairs { lindex $pair 4 }]]
+  set count [llength $shifts]
+  set offset [expr {($count % 2) ? [lindex $shifts [expr {$count / 2}]] \
+    : ([lindex $shifts [expr {$count / 2 - 1}]] + [lindex $shifts [expr {$count / 2}]]) / 2.0}]
+  dict set offsets $corner $offset
+  if {abs($offset) > $origin_limit} {
+    lappend faults [format "the %s model's budgets count from %.1f ps off the flat origin, over the %s ps port-skew limit" \
+      $corner $offset $origin_limit]
+  }
+  foreach pair $pairs {
+    lassign $pair interface direction figure other shift
+    set residual [expr {$shift - $offset}]
+    if {abs($residual) > abs([dict get $worst $corner])} {
+      dict set worst $corner $residual
+    }
+    if {abs($residual) > $tolerance($corner)} {
+      lappend faults [format "%s %ss: %s slack %.1f ps in the %s model against %.1f ps flat (%s), %.1f ps apart after the common offset of %.1f ps, over the %s ps tolerance" \
+        $interface $direction $check [lindex $other 0] $corner [lindex $figure 0] [lindex $figure 1] $residual $offset $tolerance($corner)]
+    }
+  }
 }
 
-set timing [format "model slack within %.1f ps of flat for setup at SS and %.1f ps for hold at FF (tolerances %s and %s ps, %d figures)" \
-  [expr {abs([dict get $worst SS])}] [expr {abs([dict get $worst FF])}] $tolerance(SS) $tolerance(FF) $compared]
+set timing [format "model slack within %.1f ps of flat for setup at SS and %.1f ps for hold at FF after common offsets of %.1f and %.1f ps (tolerances %s and %s ps, offsets up to %s ps, %d figures)" \
+  [expr {abs([dict get $worst SS])}] [expr {abs([dict get $worst FF])}] [dict get $offsets SS] [dict get $offsets FF] \
+  $tolerance(SS) $tolerance(FF) $origin_limit $compared]
 if {[llength $faults]} {
   foreach text $faults {
     puts "  $text"
