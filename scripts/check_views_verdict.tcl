@@ -1,7 +1,7 @@
 # Verdict of the views check: check_views_verdict.tcl PORTS_REPORT FIGURES_DIR SETUP_TOLERANCE HOLD_TOLERANCE
 # FIGURES_DIR holds flat_SS, model_SS, flat_FF and model_FF from check_views_timing.tcl.
 
-lassign $argv ports_report figures_dir tolerance(SS) tolerance(FF) origin_limit
+lassign $argv ports_report figures_dir tolerance(SS) tolerance(FF) origin_limit pessimism_limit
 
 proc lines {path} {
   set file [open $path]
@@ -90,22 +90,26 @@ foreach corner {SS FF} {
     lappend faults [format "the %s model's budgets count from %.1f ps off the flat origin, over the %s ps port-skew limit" \
       $corner $offset $origin_limit]
   }
+  # A model that shows more slack than flat timing could hide a miss at the chip, so that side has the
+  # tolerance. One that shows less only costs the chip margin, and may do so up to the pessimism limit.
   foreach pair $pairs {
     lassign $pair interface direction figure other shift
-    set residual [expr {$shift - $offset}]
-    if {abs($residual) > abs([dict get $worst $corner])} {
-      dict set worst $corner $residual
+    set sign [expr {$direction eq "input" ? -1 : 1}]
+    set excess [expr {$sign * ($shift - $offset)}]
+    if {abs($excess) > abs([dict get $worst $corner])} {
+      dict set worst $corner $excess
     }
-    if {abs($residual) > $tolerance($corner)} {
-      lappend faults [format "%s %ss: %s slack %.1f ps in the %s model against %.1f ps flat (%s), %.1f ps apart after the common offset of %.1f ps, over the %s ps tolerance" \
-        $interface $direction $check [lindex $other 0] $corner [lindex $figure 0] [lindex $figure 1] $residual $offset $tolerance($corner)]
+    if {$excess > $tolerance($corner) || -$excess > $pessimism_limit} {
+      lappend faults [format "%s %ss: %s slack %.1f ps in the %s model against %.1f ps flat (%s), %+.1f ps after the common offset of %.1f ps, over the %s" \
+        $interface $direction $check [lindex $other 0] $corner [lindex $figure 0] [lindex $figure 1] $excess $offset \
+        [expr {$excess > 0 ? "$tolerance($corner) ps tolerance" : "$pessimism_limit ps pessimism limit"}]]
     }
   }
 }
 
-set timing [format "model slack within %.1f ps of flat for setup at SS and %.1f ps for hold at FF after common offsets of %.1f and %.1f ps (tolerances %s and %s ps, offsets up to %s ps, %d figures)" \
-  [expr {abs([dict get $worst SS])}] [expr {abs([dict get $worst FF])}] [dict get $offsets SS] [dict get $offsets FF] \
-  $tolerance(SS) $tolerance(FF) $origin_limit $compared]
+set timing [format "model slack %+.1f ps from flat at worst for setup at SS and %+.1f ps for hold at FF after common offsets of %.1f and %.1f ps (at most %s and %s ps more, %s ps less, offsets up to %s ps, %d figures)" \
+  [dict get $worst SS] [dict get $worst FF] [dict get $offsets SS] [dict get $offsets FF] \
+  $tolerance(SS) $tolerance(FF) $pessimism_limit $origin_limit $compared]
 if {[llength $faults]} {
   foreach text $faults {
     puts "  $text"

@@ -8,6 +8,7 @@ VIEWS_CONSTRAINTS_ROOT ?= $(checks_project)
 VIEWS_SETUP_TOLERANCE ?= 3
 VIEWS_HOLD_TOLERANCE ?= 3
 VIEWS_ORIGIN_LIMIT ?= 44.45
+VIEWS_PESSIMISM_LIMIT ?= 10
 VIEWS_VT ?= L
 
 views_dir := $(checks_dir)/views
@@ -35,4 +36,4 @@ check-views:
 	@$(call views_timing,flat,FF)
 	@$(call views_timing,model,FF)
 	@cd $(checks_project) && $(verdict) views $(views_dir)/verdict.log tclsh scripts/check_views_verdict.tcl \
-	  $(views_dir)/ports.txt $(views_dir) $(VIEWS_SETUP_TOLERANCE) $(VIEWS_HOLD_TOLERANCE) $(VIEWS_ORIGIN_LIMIT)
+	  $(views_dir)/ports.txt $(views_dir) $(VIEWS_SETUP_TOLERANCE) $(VIEWS_HOLD_TOLERANCE) $(VIEWS_ORIGIN_LIMIT) $(VIEWS_PESSIMISM_LIMIT)
