@@ -197,10 +197,53 @@ that covers each case.
    * - DR25
      - The aligner reads its 13-entry patch rows with 4-bit indexes, so a
        read could pass the end of the array, where the RTL gives x and two
-       syntheses may give different values
+       syntheses may give different values. The reads that the SAD array
+       takes stay at 12 or less, since a region starts at most 3 samples into
+       its patch and reads 10 samples. Path A's row counter, though, ran on
+       between blocks and read rows 13 to 15, and after a reset both paths
+       indexed the patch from regions that no block had loaded
      - Minor
-     - None yet. The clamp in ``patch_index`` keeps the index at or below the
-       region's high mark, which the search keeps at 12 or less, but no
-       assertion checks it
-     - Equivalence of the layout netlists with the RTL, which treats the x
-       as free
+     - Path A stops at region row 9 until the next block, and the core reset
+       loads both region banks with a region inside the patch and clears
+       path A's row, index and columns. Assertions in the aligner check that
+       every row and column index is below 13 in every cycle after the reset
+     - ``edges``, whose last picture drives both aligners to patch row and
+       column 12 and fails unless blocks show reads of index 12; the
+       assertions in every run
+   * - DR26
+     - ``pix_tlast`` and ``pix_tvalid`` passed through the fill's packet
+       checks, FIFO count and pointer before their first flops, against the
+       rule that inputs are registered at the pin. Their slack moved with
+       every placement of the fill (+54 ps in the trial placement)
+     - Minor
+     - The fill samples ``pix_tvalid`` into a flop at the pin and adds the
+       last cycle's beat back into its count and pointer. The ready flop's
+       next value is prepared a cycle ahead for each case of the beat at the
+       pins, so ``pix_tvalid`` and ``pix_tlast`` only select one of three
+       values in front of it (three gates in the final netlist). The picture-end flag reads
+       the last beat from its FIFO entry a cycle later. A fully gate-free
+       path would need ``pix_tready`` to fall a cycle later, which the
+       interface does not allow
+     - A model check of the old against the new fill, every output equal in
+       every cycle from a reset; all runs; run R15
+   * - DR27
+     - The clock network had no transition limit of its own, and one trunk
+       branch of 130 um reached 87 ps at SS, where sign-off bars only
+       register clock pins at TT
+     - Minor
+     - A clock-path limit of 70 ps at SS, derived in the plan, in both
+       modes, and a buffer on the trunk every 50 um at most
+     - ``make checks`` (clock-slew) at every clock pin, corner and mode;
+       run R15
+   * - DR28
+     - The factor table's read port is shared between the scaler's lookup
+       and register reads, so the APB request address reaches the scaler's
+       multiplicand flops through the port's select. The clock-crossing
+       bound covers those 30 paths, whose written reason was only held
+       address and data behind a synchronizer
+     - Minor
+     - None needed in the RTL. A multiplicand loads from the port only in
+       the two cycles after a block's strobe, when ``lookup_valid`` holds the
+       port on the scaler's own index, and register reads wait for it. The
+       constraints now state this reason beside the bound
+     - Sign-off's crossings check; the bench's register runs

@@ -8,6 +8,20 @@ encoder side. Firmware programs it over APB. The port and register behaviour
 is specified in the Novaculite-MVR interface, and the reasons behind the
 figures below are in the Novaculite-MVR design plan.
 
+Placement
+---------
+
+The macro is 281.34 x 140.67 um and is placed upright (R0), with the
+descriptor pins facing north. The pin edges and the direction of each pin
+layer assume that orientation, so the macro must not be rotated or mirrored.
+Its origin must lie on a multiple of 1.728 um in x and 8.64 um in y. Those are
+the least common multiples of the site width (0.054 um) and row height
+(0.27 um) with the 0.048 um and 0.064 um track pitches of M4 to M7, so that
+the macro's rows and pin tracks continue the chip's. Routing inside the macro
+uses M1 to M7, and the abstract blocks those layers over the whole die. The
+chip may route over the macro on M8 and M9 only where its own supply mesh
+leaves room, because the macro's mesh occupies both.
+
 Ports and edges
 ---------------
 
@@ -47,8 +61,9 @@ Ports and edges
      - South
      -
 
-The window-stream pins are spread along the whole west edge on M4 and M6. The
-LEF gives every pin's position and layer. Each port is registered next to its
+Pins on the west and east edges are on M4 and M6, those on the north and
+south edges on M5 and M7. The window-stream pins are spread along the whole
+west edge, M4 and M6 in turn. The LEF gives every pin's position and layer. Each port is registered next to its
 pin, except ``vec_tready``, which drives the load enable of the output
 register at the east pins. The budgets are the time the chip may use outside
 the macro, and the drive and load at every port are a BUFx2_ASAP7_75t_L and
@@ -81,6 +96,40 @@ arrival at the registers, and our port registers are placed at that mean, so
 insertion cancels between the blocks. The chip's clock tree must therefore
 deliver ``clk`` to the clock pins of ``mvr``, the decoder and the encoder with
 matched arrival. The timing model states the macro's own insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (R15)
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk`` arrival at the registers (sign-off)
+     - 309 ps
+     - 235 ps
+     - 194 ps
+   * - Latest ``clk`` arrival over registers and SRAM clock pins
+     - 334 ps
+     -
+     - 208 ps
+   * - Skew over registers and SRAM clock pins
+     - 49 ps
+     -
+     - 30 ps
+   * - Port registers against the mean arrival, worst
+     - 12.1 ps
+     - 9.4 ps
+     - 7.7 ps
+   * - Mean ``pclk`` arrival at the registers (sign-off)
+     - 175 ps
+     - 134 ps
+     - 111 ps
+
+The SRAM clock pins are clocked about 55 ps (SS) ahead of the flops that
+drive them, which is most of the skew. The worst clock-pin transition is
+62.1 ps at SS against the constraints' 70 ps clock-path limit, and
+40.3 ps at the register pins at TT against sign-off's 60 ps.
 
 Streams
 -------
@@ -181,8 +230,9 @@ synchronizers. Each domain can be reset alone.
    * - Set registers after a core reset
      - Contents kept, but nothing committed and ENABLE cleared
 
-The minimum length comes from a core reset reaching the APB front end through
-two flops on ``pclk``. After a core reset no descriptor is taken until a set is
+Both resets must be applied once after power-up, in either order or
+together, and until then every output is undefined. The minimum length comes
+from a core reset reaching the APB front end through two flops on ``pclk``. After a core reset no descriptor is taken until a set is
 committed and ENABLE is set, so firmware must run the start-up sequence again.
 ``scan_mode`` holds both internal resets inactive during scan shift.
 
@@ -194,20 +244,61 @@ Chains 0 to 14 hold the core flops and chain 15 the APB flops, because no
 chain mixes clocks. In shift, ``scan_en`` and ``scan_mode`` are both 1 and both
 clock ports run at 10 ns. In functional operation both are 0. Clock gates take
 ``scan_en`` as their test enable, so every gated flop shifts. The chains are
-inserted by the layout flow, and their order and lengths come with the
-scan-inserted netlist. Timing is signed off in the functional and shift modes
-only.
+inserted by the layout flow. ``mvr_scan_chains.txt`` in the views lists each
+chain (ports, clock, length and whether it inverts) and every cell in shift
+order with its polarity, for pattern generation. Chains 0 to 14 hold 1,195 to
+1,197 cells each and chain 15 holds 76. Scan flops shift out of their
+inverting output, so a chain inverts where its count of inversions is odd;
+the file gives the result for each chain.
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and pulse both clocks at up
+to 100 MHz, with each ``scan_in`` settled 2 ns before the rising edge and each
+``scan_out`` sampled no earlier than 2 ns before the next one. ``scan_mode``
+keeps both internal resets inactive. The project's own check shifts a pattern
+through every chain of the routed netlist and sees it leave after exactly the
+chain's length with the listed polarity. Timing is signed off in the
+functional and shift modes only, so capture at speed is not covered.
 
 Power
 -----
 
 There is one power domain, with the supply nets VDD and VSS and no power
 switches. The corners are SS at 0.63 V and 100 C for setup, and FF at 0.77 V
-and 0 C for hold. The power mesh is on M8 and M9. The IR analysis feeds it at
-stated points on M9 that stand for the chip's bumps, and the chip must connect
-its grid to the macro's VDD and VSS at those points or more densely. Static IR
-drop inside the macro is within 3% on each rail. That is the macro's share of the chip's budget, and the chip's own drop
-up to those points adds to it.
+and 0 C for hold.
+
+The mesh has straps of 1.6 um on M8 and M9 at a 10.8 um pitch, VDD and VSS in
+turn, joined through M7 (0.544 um), M6 and M5 straps to the M1 and M2 rails.
+The LEF gives the M8 and M9 straps as the supply pins. The IR analysis feeds
+the mesh at stated points on M9 that stand for the chip's flip-chip bumps,
+each rail on a 43.2 x 40 um staggered pitch with the two rails offset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - Bump columns (x, um)
+     - Bump rows (y, um)
+   * - VDD
+     - 10.16 + 43.2k, k = 0 to 6
+     - about 10, 50, 90 and 130
+   * - VSS
+     - 29.16 + 43.2k, k = 0 to 5
+     - about 30, 70 and 110
+
+Each bump feeds its strap at three points across its 16 um pad (84 points for
+VDD and 54 for VSS, listed in the sign-off configuration). The chip must
+connect its grid to the macro's straps at those bumps or more densely. The
+static drop inside the macro is then at most 1.40% (9.8 mV on VSS, R15), within the 3% that is
+the macro's share of the chip's budget; the chip's own drop up to the bumps
+adds to it.
+
+The power on the workload run of the testbench (sixteen-channel traffic, one
+block every 8 cycles, both clocks at speed) is 109.8 mW at TT (R15): 84.5 mW
+of it is the SRAM estimate below, 9.7 mW the clock network and
+1.4 mW leakage. It leaves out glitches, since the activity comes from a
+simulation without cell delays, and the SRAMs' real power. Leakage at SS is
+several times that at TT.
 
 The SRAM power is estimated at 6 mW for each of the eight 256x128 macros and
 2 mW for each of the two 256x32 macros, 52 mW in all. The cell power comes
@@ -221,74 +312,116 @@ an estimate.
 Hand-off views
 --------------
 
+``make flow-views`` (and so ``make signoff``) builds the views into
+``build/flow/views`` from the final layout. The views below come from
+run R15 on commit 1a13a52 (``make signoff``). None of them is kept in the repository.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 72
 
    * - View
-     - Content
-   * - GDS
-     - Layout of ``mvr``, with the cells and the SRAM abstracts merged in
-   * - LEF
-     - Abstract with pins, supply pins on M9 and routing obstructions on M1
-       to M7
-   * - Liberty, SS and FF
-     - Timing model of the routed macro at the two sign-off corners
-   * - Netlist
-     - Scan-inserted gate-level netlist of the routed macro
-   * - SPEF
-     - Extracted parasitics of the routed macro
-   * - SDC
-     - Constraints of the functional and shift modes, as signed off
+     - Content and how it is made
+   * - ``mvr.gds``
+     - The final GDS, with the SRAM abstracts as empty cells
+   * - ``mvr.lef``
+     - Abstract written by the router: size, pins on their edges and layers
+       (``clk`` and ``pclk`` as clock pins), the M8 and M9 straps as the
+       supply pins, and obstructions over the die on M1 to M7
+   * - ``mvr_ss.lib``, ``mvr_ff.lib``
+     - Timing models of the functional mode, libraries
+       ``mvr_ss_0p63v_100c`` and ``mvr_ff_0p77v_0c``. Each is written in a
+       session with only its corner loaded, from the constraints without
+       their port drivers and loads, which stay with the integrator
+   * - ``mvr.v``, ``mvr_scan_chains.txt``
+     - Scan-inserted netlist without taps, fill and decap cells, and the
+       chains traced in the routed layout
+   * - ``mvr_ss.spef``, ``mvr_ff.spef``
+     - Parasitics extracted as sign-off extracts them (the kit's rules and
+       the platform's cut resistances). The kit has one set of rules, so
+       both files hold the same values, named for the corner that reads them
+   * - ``mvr_func.sdc``, ``mvr_shift.sdc``
+     - Constraints written resolved, with each budget's reference register
+       named. Each is read back alone at SS and FF with the netlist, the
+       kit's Liberty and the SPEF, and the build fails if it does not read
+       cleanly or leaves an endpoint unconstrained
+   * - ``README.txt``
+     - What each file is, and the read-back results
 
-The Makefile builds all of them from a clean checkout. None of them is kept in
-the repository.
+The project's views check (``make checks``) reads the LEF, both models and
+the netlist together and holds them to one port list, with every pin on the
+edge that the interface gives it. It then times each model with the
+specification's budgets and compares each interface's worst boundary slack
+with flat timing of the netlist and SPEF, setup at SS and hold at FF. In
+R15 the models show at most 3.2 ps less slack than flat timing (the window
+inputs' setup at SS) once a common offset of 7.3 ps (SS) and -3.1 ps (FF) is
+taken out, and never more. That offset moves every input
+one way and every output the other: the model counts the budgets from its
+clock pin, and the flat timing from the register nearest the mean clock
+arrival. Treat the models' arcs like those of any cell, derates included.
+
+In shift mode the kit's stock Liberty leaves most endpoints unconstrained in
+OpenSTA, because of the ``when`` conditions on the clock-gate arcs; the
+read-back uses a run-time copy of the library without them, and the
+views' README says how.
 
 Sign-off figures
 ----------------
 
-The figures below come from the full rebuild and the sign-off command that
-runs on it, and the project's README holds their latest values against the
-targets. Until that run has passed, a figure that has not been measured is
-missing, and no estimate stands in for it.
+The figures below come from run R15, the whole sign-off of the layout rebuilt
+from commit 1a13a52. The README holds the targets table; ``runs/`` holds the
+record of each run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 40 24 36
 
    * - Figure
      - Target
-     - Given by
-   * - Setup and hold slack, ``func`` and ``shift``
-     - At least 0 at SS and FF
-     - Sign-off timing on the routed layout with extracted parasitics
-   * - Port budgets and port register skew
-     - As in Ports and edges
-     - Sign-off timing
-   * - Clock insertion delay
-     - At most 350 ps
-     - The project's clock tree check on the routed layout
-   * - Clock skew
-     - At most 80 ps
-     - The project's clock tree check on the routed layout
-   * - Cycles per block
-     - At most 8
-     - Workload run of the testbench
-   * - Static IR drop
-     - At most 3% per rail
-     - Sign-off IR analysis at the workload's power
-   * - Power
-     - None
-     - Sign-off power analysis on the workload run
-   * - Cell count and cell area
-     - At most 100,000 cells, twice the estimate
-     - Placement of the routed layout
-   * - SLVT share
-     - At most 32% of cells
-     - The project's cell check on the routed layout
-   * - Die size, aspect ratio and utilization
-     - Twice as wide as tall, 54%
-     - Floorplan check, fixed at RTL freeze
-   * - DRC, LVS and antennas
-     - Clean
-     - Sign-off layout checks
+     - R15
+   * - Setup slack, ``func`` at SS
+     - at least 0
+     - +54.9 ps
+   * - Hold slack, ``func`` and ``shift`` at FF
+     - at least 0
+     - +5.0 ps
+   * - Setup slack, ``shift`` at SS
+     - at least 0
+     - +155.6 ps
+   * - Clock insertion and skew at SS
+     - at most 350 ps and 80 ps
+     - 334 ps and 49 ps
+   * - Cycles per block on the workload
+     - at most 8
+     - 8.0
+   * - Static IR drop per rail
+     - at most 3%
+     - 1.40% (9.8 mV, VSS; VDD 1.38%)
+   * - Power on the workload, TT
+     - recorded
+     - 109.8 mW
+   * - Cells after synthesis
+     - about 50,000
+     - 46,470
+   * - DRC, LVS, routing
+     - clean
+     - clean (with the scope below)
+
+Known weaknesses
+----------------
+
+- The SRAMs are the kit's fakeram abstracts with typical-only timing and
+  estimated power. Every figure on a path through a macro is an estimate.
+- Hold at FF is met by +5.0 ps in the worst case.
+- DRC ran on 87 of the die's 435 windows of 10 um, and ASAP7 has no LVS
+  deck: metal and vias were traced to the cells' pins, and no device was
+  extracted.
+- Power leaves out glitches.
+- A picture change waits about 150 cycles when the picture's column count is
+  not a multiple of 16 (DR24 in the review table). 2160p, 1080p and 720p are
+  not affected.
+- ``pix_tvalid`` and ``pix_tlast`` reach the ready flop of the window fill
+  through three gates in the final netlist (DR26), since ``pix_tready`` must fall in the cycle after
+  a full FIFO or a picture's last beat.
+- The timing models cover the functional mode only; shift is timed from the
+  netlist and the shift SDC.

@@ -850,9 +850,28 @@ streams between the blocks see no skew between them, and our port registers
 sit at the mean arrival. Clock gates are part of the tree and take
 ``scan_en`` as their test enable. The APB clock has its own small tree.
 
+Every pin of the clock network, from the root buffer through the clock gates
+to the register and macro clock pins, is held to a transition of 70 ps at the
+slow corner in both modes. Sign-off allows 60 ps at register clock pins at the
+typical corner. From the kit's tables, the output transition of BUFx12,
+BUFx16f and BUFx24 is 1.21 to 1.47 times longer at SS than at TT, over the
+input slews and loads that a tree uses, so a pin at 60 ps at TT reads at least
+60 x 1.21 = 73 ps at SS. We keep 3 ps of that for the difference between the
+builder's wire estimates and extraction, which gives 70 ps. The constraints
+set the limit with ``set_max_transition -clock_path``, and ``make signoff``
+measures every clock pin of the final layout against it at each corner and
+mode.
+
 The tree is built from BUFx12, BUFx16f and BUFx24 buffers with wire values of
 M5, a slew aim of 60 ps at the register pins and a skew bound of 30 ps in the
 builder, which leaves the rest of the 80 ps to routing and to the macros. The
+trunk, which reaches no register, is routed on M6 and M7 with a buffer every
+65 um at most. Without a bound, one 130 um branch of the first layout's trunk
+reached 87 ps at SS after extraction. Spans of 50 um on M5 kept the slew
+within the limit but took the insertion delay to 364 ps. A micron of M6 or M7
+has about 0.55 times the RC of M5 (R times C from the platform's layer
+values), and wire delay grows with the square of the span, so 65 um there is
+as fast as 50 um on M5. The
 macros are not leaves of the register tree. Each has a BUFx12 of its own on a
 tap chosen so that its clock arrives about 55 ps (slow corner) ahead of the
 flops that drive it, which pays about 30 ps of the macros' 55 ps hold time at
@@ -866,3 +885,38 @@ holds them by case analysis in each mode.
 
 At most 32% of the cells may be SLVT. LVT is the base flavour, and SLVT is
 used only where timing needs it.
+
+Hand-off views
+--------------
+
+The chip team times ``mvr`` from its Liberty models, so each model must give
+the boundary slack that flat timing of the routed netlist gives. The views
+check times each model with the specification's port budgets and compares
+the worst slack of each interface, inputs and outputs apart, with flat timing
+of the netlist and its SPEF: setup at SS, hold at FF. Two things separate
+them.
+
+The first is the origin of the budgets. Flat timing counts them from the
+register nearest the mean clock arrival, the model from its clock pin plus
+its own clock-tree path. The check starts the model from the flat origin, but
+the two still sit a few ps apart (7.4 ps at SS and 3.1 ps at FF on the R14
+layout). An offset of the origin delays every input and advances every output
+by the same amount, so the check takes the median shift over the ten figures
+out as a common offset. That offset is held to the 44.45 ps port-skew limit,
+since a port register may lie that far from the mean arrival anyway.
+
+The second is what a model cannot hold exactly: its tables are interpolated
+between grid points, and each port has one pin capacitance where the flat
+netlist sees the driver's slew through a real wire. A model that shows more
+slack than flat timing could hide a miss at the chip, so that side is held to
+3 ps. One that shows less only costs the chip margin, and may do so by up to
+10 ps, which still catches a budget read 20 ps off. After the common offset
+the figures agreed within 0.5 ps on the R14 layout and within 2.6 ps (more
+slack in the model, the window inputs' hold at FF) on the earlier layout of
+commit 9b370dc. On the R15 layout the window inputs' setup at SS showed 3.2 ps
+less slack in the model than flat. Their worst port, ``pix_tdest[1]``, sees a
+103 ps slew at its pin through the long west-edge wire, where the tables are
+steep. That result is why the two sides have separate bounds; a symmetric
+3 ps bound failed it. The bounds rest on these three layouts, not on a bound
+of the interpolation error, and a later layout that exceeds them needs a look
+at the model before a bound is moved.

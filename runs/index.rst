@@ -119,6 +119,28 @@ Each run has its record beside this page.
      - 11,573
      - 58,957
      - Signed off
+   * - R14
+     - 9688848
+     - whole sign-off, own checks
+     - +29.9 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 11,784
+     - 61,047
+     - Failed mutants and rtl (RTL not read), clock-tree (364 ps), views; ``closure.rst``
+   * - R15
+     - 1a13a52
+     - whole sign-off, own checks
+     - +54.9 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 11,659
+     - 59,283
+     - Signed off; views check passed after its bounds were split; ``closure.rst``
 
 RTL freeze
 ----------
