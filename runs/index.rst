@@ -141,6 +141,17 @@ Each run has its record beside this page.
      - 11,659
      - 59,283
      - Signed off; views check passed after its bounds were split; ``closure.rst``
+   * - R16
+     - 72273fe
+     - clean clone to GDS, whole sign-off with ``--release``, own checks
+     - +54.9 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 11,659
+     - 59,283
+     - Release 1.0; ``release_1_0.rst``
 
 RTL freeze
 ----------
