@@ -26,7 +26,8 @@ netlist := $(synth_dir)/mvr.v
 layout_dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
 layout_sdc := constraints/mvr_layout.sdc constraints/mvr_common.sdc
 
-orfs_make := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(project)/flow/config.mk \
+# The stock flow's step targets must run in order, also when the top make runs jobs side by side.
+orfs_make := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(project)/flow/config.mk \
   WORK_HOME=$(orfs_work) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PNR_TCL=$(PNR_TCL) \
   MVR_NETLIST=$(netlist) ASAP7_USE_VT="$(CELL_VT)" DONT_USE_CELLS="$(layout_dont_use)"
 orfs := cd $(project) && $(orfs_make)
