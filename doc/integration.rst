@@ -101,7 +101,7 @@ matched arrival. The timing model states the macro's own insertion delay.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R16)
+   * - Figure (R17)
      - SS
      - TT
      - FF
@@ -289,12 +289,12 @@ each rail on a 43.2 x 40 um staggered pitch with the two rails offset:
 Each bump feeds its strap at three points across its 16 um pad (84 points for
 VDD and 54 for VSS, listed in the sign-off configuration). The chip must
 connect its grid to the macro's straps at those bumps or more densely. The
-static drop inside the macro is then at most 1.40% (9.8 mV on VSS, R16), within the 3% that is
+static drop inside the macro is then at most 1.40% (9.8 mV on VSS, R17), within the 3% that is
 the macro's share of the chip's budget; the chip's own drop up to the bumps
 adds to it.
 
 The power on the workload run of the testbench (sixteen-channel traffic, one
-block every 8 cycles, both clocks at speed) is 109.8 mW at TT (R16): 84.5 mW
+block every 8 cycles, both clocks at speed) is 109.8 mW at TT (R17): 84.5 mW
 of it is the SRAM estimate below, 9.7 mW the clock network and
 1.4 mW leakage. It leaves out glitches, since the activity comes from a
 simulation without cell delays, and the SRAMs' real power. Leakage at SS is
@@ -314,7 +314,7 @@ Hand-off views
 
 ``make flow-views`` (and so ``make signoff``) builds the views into
 ``build/flow/views`` from the final layout. The release views come from run
-R16, ``make signoff`` in a clean clone of release 1.0 (commit 72273fe), whose
+R17, ``make signoff`` in a clean clone of release 1.0 (commit 1ba5869), whose
 layout is byte for byte that of R15. None of them is kept in the repository.
 
 .. list-table::
@@ -354,7 +354,7 @@ the netlist together and holds them to one port list, with every pin on the
 edge that the interface gives it. It then times each model with the
 specification's budgets and compares each interface's worst boundary slack
 with flat timing of the netlist and SPEF, setup at SS and hold at FF. In
-R16 the models show at most 3.2 ps less slack than flat timing (the window
+R17 the models show at most 3.2 ps less slack than flat timing (the window
 inputs' setup at SS) once a common offset of 7.3 ps (SS) and -3.1 ps (FF) is
 taken out, and never more. That offset moves every input
 one way and every output the other: the model counts the budgets from its
@@ -369,7 +369,7 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.0 (commit 72273fe) is signed off by run R16, a whole sign-off with
+Release 1.0 (commit 1ba5869) is signed off by run R17, a whole sign-off with
 the release bars on a layout rebuilt from a clean clone. Its figures equal
 those of R15 on the same layout. The README holds the targets table;
 ``runs/`` holds the record of each run.
@@ -380,7 +380,7 @@ those of R15 on the same layout. The README holds the targets table;
 
    * - Figure
      - Target
-     - R16
+     - R17
    * - Setup slack, ``func`` at SS
      - at least 0
      - +54.9 ps

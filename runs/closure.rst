@@ -23,7 +23,10 @@ What changed
 - ``make signoff`` proves the final routed netlist equal to the RTL.
 - The constraints say which endpoints each exception reaches, and why.
 - The hand-off views are complete and checked (``doc/integration.rst``).
-- CI runs the sources' checks beside the flow.
+- CI runs the sources' checks beside the flow, and the placed design's
+  checks beside each other. It took about 25 minutes before; a fresh clone of
+  commit 1ba5869 passed it in 10 minutes 55 seconds, with a release build
+  running beside it (``release_1_0.rst``). No check was dropped or shortened.
 
 R14: commit 9688848, trunk spans of 50 um on M5
 -----------------------------------------------

@@ -151,6 +151,17 @@ Each run has its record beside this page.
      - 0
      - 11,659
      - 59,283
+     - Passed; release first cut here, CI failed on ``-j`` (``release_1_0.rst``)
+   * - R17
+     - 1ba5869
+     - clean clone to GDS, whole sign-off with ``--release``, own checks
+     - +54.9 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 11,659
+     - 59,283
      - Release 1.0; ``release_1_0.rst``
 
 RTL freeze

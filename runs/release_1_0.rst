@@ -1,14 +1,23 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 72273fe. Run R16 cloned it into an empty folder, with an
-empty build folder, and ran ``make signoff SIGNOFF_ARGS=--release``:
-synthesis through GDS and the hand-off views, the whole sign-off with the
-release bars, the equivalence of the final routed netlist with the RTL, and
-the project's own checks. It took 38 minutes on this machine (8 layout threads).
+Release 1.0 is commit 1ba5869 (tag ``v1.0``). Run R17 cloned it into an empty
+folder, with an empty build folder, and ran ``make signoff
+SIGNOFF_ARGS=--release``: synthesis through GDS and the hand-off views, the
+whole sign-off with the release bars, the equivalence of the final routed
+netlist with the RTL, and the project's own checks. It took 47 minutes on this
+machine (8 layout threads), 11 of them beside a CI run.
 
-The routed DEF came out byte for byte equal to that of R15 (SHA-256
-28fa6355...), so the release views and figures are those of R15.
+The release was first cut at commit 72273fe, and run R16 passed on it the
+same way in 38 minutes. A CI run of that commit in a fresh clone then stopped
+at the floorplan: ``make ci`` runs its jobs side by side with ``-j 4``, the
+stock flow took the job slots, ran a stage's steps in parallel and lost the
+power-grid database. ``make signoff`` runs without ``-j`` and was not
+affected. Commit 1ba5869 runs the stock flow's steps one at a time, CI then
+passed in a fresh clone (10 minutes 55 seconds, with the release run beside
+it), and the release was cut again there. The routed DEF of R16 and R17 came
+out byte for byte equal to that of R15 (SHA-256 28fa6355...), so the release
+views and figures are those of R15.
 
 Sign-off's closing lines:
 
