@@ -69,7 +69,7 @@
       "+test=zscan",
       "+test=packet_faults",
       "+test=edges",
-      "+test=pictures",
+      "+test=pictures,factor_reads",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -85,11 +85,11 @@ eco_spef_dir = $(shell $(PYTHON) -c 'import json, hashlib, sys; \
   judged = json.load(open(sys.argv[1]))["inputs"].get("build/flow/final/mvr.def"); \
   print(sys.argv[3] if judged == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else "")' \
   $(ECO_SIGNOFF)/report.json $(results)/6_final.def $(ECO_SIGNOFF)/parasitics 2>/dev/null)
-$(eval $(call key,eco,eco/eco.tcl,6_final))
+$(eval $(call key,eco,flow/eco_round.tcl,6_final))
 $(eco_results)/6_final.odb: $(keys)/eco $(results)/6_final.odb $(wildcard $(ECO_SIGNOFF)/report.json)
 	mkdir -p $(eco_results) $(work)/eco $(orfs_work)/logs/asap7/mvr/eco
 	cd $(project) && ECO_DIR=$(work)/eco ECO_RESULTS=$(eco_results) ECO_SPEF_DIR=$(eco_spef_dir) \
-	  $(orfs_make) run RUN_SCRIPT=$(project)/eco/eco.tcl RUN_LOG_NAME_STEM=eco
+	  $(orfs_make) run RUN_SCRIPT=$(project)/flow/eco_round.tcl RUN_LOG_NAME_STEM=eco
 	$(orfs) FLOW_VARIANT=eco do-gds
 
 # final layout: database, DEF, GDS and netlist where sign-off reads them
