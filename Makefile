@@ -5,6 +5,7 @@ CONFIG := signoff/mvr.toml
 
 # layout stages and the project's own checks
 include flow/flow.mk
+include flow/reference.mk
 CHECKS_DEF ?= $(project)/build/flow/final/mvr.def
 CHECKS_SYNTH_NETLIST ?= $(project)/build/flow/synth/mvr.v
 include scripts/checks.mk
@@ -33,5 +34,5 @@ signoff: flow-final signoff-run
 	$(MAKE) --no-print-directory checks
 
 # SIGNOFF_ARGS=--record after a change that moves the figures, --release for a release
-signoff-run:
+signoff-run: $(reference_def)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/mvr

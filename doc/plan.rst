@@ -812,6 +812,21 @@ and R0 like a luma pair. The clocks and resets enter in the middle of the
 south edge, with the APB pins east of them and the scan ports along the rest
 of the edge. The APB bridge and the registers sit behind them.
 
+From release 1.2 on, every pin stays where release 1.0 put it, because the
+chip already uses the abstract of releases 1.0 and 1.1. In 1.0 a script placed
+only the 532 window-stream pins, and the pin placer put the other 381 where
+the first placement of the netlist drew them, so a new netlist would have
+moved those. The flow now places all 913 from the pin list
+``flow/pins.csv``, each with its layer and rectangle, and fixes them before
+the pin placer runs, which then finds nothing to move. The list is written by
+``flow/pin_list.py`` from the global placement of release 1.0 (commit
+1ba5869), which ``make -f flow/reference.mk reference`` rebuilds from that
+commit into ``build/reference/1_0``, and ``pin-list-check`` compares the
+committed list with a fresh one. The flow stops if a port of the netlist is
+missing from the list, a row names no port, or a direction differs.
+Sign-off's frozen check holds the final layout's ports, pin shapes, pin order
+and outline to that rebuilt DEF.
+
 In the layout the aligners and the SAD array settled in the strip under the
 row rather than east of it, because each macro's read pins take the lower
 37 um of its pin edge and the tile reads leave the channels southward. That

@@ -66,7 +66,7 @@ $(eval $(call step,2_2_floorplan_macro,do-2_2_floorplan_macro,flow/macro_place.t
 $(eval $(call step,2_3_floorplan_tapcell,do-2_3_floorplan_tapcell,,2_2_floorplan_macro))
 $(eval $(call step,2_4_floorplan_pdn,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,flow/pdn.tcl,2_3_floorplan_tapcell))
 $(eval $(call step,3_1_place_gp_skip_io,do-3_1_place_gp_skip_io,flow/scan_stitch.tcl flow/scan_trace.tcl,2_4_floorplan_pdn))
-$(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl,3_1_place_gp_skip_io))
+$(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl flow/pins.csv,3_1_place_gp_skip_io))
 $(eval $(call step,3_3_place_gp,do-3_3_place_gp,,3_2_place_iop))
 $(eval $(call step,3_4_place_resized,do-3_4_place_resized,,3_3_place_gp))
 $(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_release.tcl flow/place_repair.tcl,3_4_place_resized))

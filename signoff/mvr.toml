@@ -3,9 +3,11 @@ include = "signoff/mvr.limits.toml"
 design = "design.json"
 
 # layout is the folder of the final layout; a run on a saved copy gives -D layout=FOLDER
+# reference holds the pins of release 1.0, rebuilt by flow/reference.mk
 [vars]
 layout = "build/flow/final"
 netlist = "build/flow/synth"
+reference = "build/reference/1_0"
 
 [files]
 synth = "$netlist/mvr.v"
@@ -122,3 +124,11 @@ reason = "the result is held from the acknowledge toggle until the next request,
 [[retimed]]
 registers = ["u_scaler.negative*", "u_scaler.partial_minus*"]
 reason = "synthesis rebuilds the sign handling of the scaler's partial products around these registers; the equivalence checker proves the placed netlist equal to the RTL in CI, and the final routed netlist in make signoff"
+
+# The chip team's abstract of releases 1.0 and 1.1 stays valid for this layout, so its ports, pin
+# shapes, pin order and outline are those of release 1.0. Placement, clock tree, scan chains and routing
+# are new.
+[frozen]
+start = "$reference/pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the new layout takes the place of release 1.1 under the abstract that the chip already uses"

@@ -1,0 +1,45 @@
+# Pins of release 1.0, rebuilt from its commit, for the top Makefile or `make -f flow/reference.mk TARGET`.
+
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PYTHON ?= python3
+
+# Release 1.0 is commit 1ba5869. Its sources are exported into the build folder and run through their
+# own flow to global placement, the first stage with every pin placed.
+reference_commit := 1ba5869
+# The thread count is pinned so that the reference repeats. The DEF came out byte for byte the same at
+# 1 to 4 threads, and taken on to the final layout it equals the DEF of release 1.0, built at 8.
+reference_threads := 4
+reference_dir := $(project)/build/reference/1_0
+reference_source := $(reference_dir)/src
+reference_stage := 3_3_place_gp
+reference_def := $(reference_dir)/pins.def
+
+# The stamp holds the full commit id and the settings, and changes only when they do.
+$(reference_dir)/stamp: FORCE
+	@mkdir -p $(reference_dir)
+	@{ git -C $(project) rev-parse $(reference_commit)^{commit} && echo '$(reference_stage) $(reference_threads)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "reference: $(reference_commit) to be rebuilt"; fi
+
+# Variables given to the calling make must not reach release 1.0's flow, so MAKEFLAGS is cleared. That
+# flow names its targets by the physical path of its folder, which differs where build is a link.
+$(reference_def): $(reference_dir)/stamp
+	rm -rf $(reference_source) $@
+	mkdir -p $(reference_source)
+	git -C $(project) archive $(reference_commit) | tar -x -C $(reference_source)
+	cd $(reference_source) && MAKEFLAGS= $(MAKE) --no-print-directory -f flow/flow.mk FLOW_THREADS=$(reference_threads) \
+	  "$$(pwd -P)/build/flow/$(reference_stage)/mvr.def"
+	cp $(reference_source)/build/flow/$(reference_stage)/mvr.def $@
+
+# pin list for the flow, written again from the reference
+.PHONY: reference pin-list pin-list-check FORCE
+FORCE:
+
+reference: $(reference_def)
+
+pin-list: $(reference_def)
+	$(PYTHON) $(project)/flow/pin_list.py --commit $(reference_commit) --stage $(reference_stage) $< $(project)/flow/pins.csv
+
+# The committed list must equal the one written from the reference.
+pin-list-check: $(reference_def)
+	$(PYTHON) $(project)/flow/pin_list.py --commit $(reference_commit) --stage $(reference_stage) $< $(reference_dir)/pins.csv
+	diff -q $(project)/flow/pins.csv $(reference_dir)/pins.csv
