@@ -353,15 +353,18 @@ with ``best_sad`` 0, ``best_index`` 4, ``unrefined`` 1 and both clamped flags 0.
 Window stream rules
 -------------------
 
-The fill keeps a ring of 16 column slots. Column k of a picture goes to slot
-k mod 16 and carries a tag of its picture, its index and whether it is
-complete. The fill takes a packet only when its slot is released (see
-`Column release`_), and holds ``pix_tready`` low meanwhile. The fill also holds
-``pix_tready`` low at the start of each picture until a register set is
-committed for that picture, and while the core is in reset. The fill learns a
-packet's column from its first beat, so it can take the first two beats of a
-packet before it stops for the packet's slot, or for the set of a picture
-that an earlier column starts (see the table below).
+The fill keeps a ring of 16 column slots, which columns take in turn across
+pictures. Column k of a picture goes to slot (f + k) mod 16 and carries a tag
+of its picture, its index f + k and whether it is complete. The picture's
+first slot f is 0 for the first picture after a core reset, and each picture
+moves it on by its column count S W modulo 16. The intake names the columns
+that a descriptor needs in the same way. The fill takes a packet only when its
+slot is released (see `Column release`_), and holds ``pix_tready`` low
+meanwhile. The fill also holds ``pix_tready`` low at the start of each picture
+until a register set is committed for that picture, and while the core is in
+reset. The fill learns a packet's column from its first beat, so it can take
+the first two beats of a packet before it stops for the packet's slot, or for
+the set of a picture that an earlier column starts (see the table below).
 
 The fill expects column (0, 0) of the first picture after a core reset, and
 after each column the next one in stripe-column order. The column after
@@ -438,7 +441,9 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The intake admits at most one block every 8 core cycles. With both streams
-keeping up, a block leaves every 8 cycles. Latency from admission to output is
+keeping up, a block leaves every 8 cycles. This holds across a picture change
+too, whatever the pictures' column counts, provided that the next picture's
+register set has been committed by then. Latency from admission to output is
 fixed, so blocks leave in order. A hop takes two cycles from accumulator to
 accumulator, which is within the limit of five.
 

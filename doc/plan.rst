@@ -214,8 +214,10 @@ k = s W + c. In a 2160p picture (W = 480), column (1, 3) has index 483, and
 its packet is the 484th of the picture.
 
 The window of a stripe is 128 rows high, the stripe's 64 rows with 32 above
-and 32 below, and the cache holds 16 columns of it in a ring of slots. Column k
-goes to slot k mod 16. A block in column bx reads only columns bx - 4 to
+and 32 below, and the cache holds 16 columns of it in a ring of slots. Columns
+take the slots in turn, also from one picture to the next, so column k of a
+picture goes to slot (f + k) mod 16, where f is the picture's first slot (see
+below). A block in column bx reads only columns bx - 4 to
 bx + 4 of its own stripe, cut to the picture, so a vector can reach 32 samples
 in every direction before the window clamps it.
 
@@ -235,16 +237,35 @@ still queued. Blocks 0 to 3 have finished, so no admitted block reads column
 blocks alone, its slot would be overwritten by column 32, and blocks 4 to 7
 would find column 16 gone and leave unrefined.
 
-Because every picture starts again at slot 0, a picture change is seamless
-only when the old picture's last five columns avoid slots 0 to 4, that is
-when its column count S W modulo 16 is 0 or 10 to 15. Every 2160p, 1080p and
-720p picture has a count divisible by 16. Otherwise the first block of the new
-picture waits until the old picture's last blocks have stopped reading and
-the new columns 3 or 4 have been loaded into their slots, about 150 cycles.
-For example, a picture of 40 x 22 blocks has 120 columns, so columns 115 and
-116, which its last blocks read, sit in the slots of the next picture's
-columns 3 and 4. Numbering the slots on from picture to picture, with the
-slot base carried in the record, would remove the wait.
+The slot numbering runs on across pictures, so a picture change costs no more
+than a stripe change. The first picture after a core reset starts at slot
+f = 0, and each picture moves f on by its column count S W modulo 16. Column k
+of a picture has the ring index f + k and lies in slot (f + k) mod 16. For
+example, a picture of 90 x 16 blocks has 180 columns, 4 past a multiple of 16.
+If it starts at slot 0, the next picture starts at slot 4, and its columns 0
+to 4 take the slots of the old columns 164 to 168. Those were released once
+the old picture's head reached column 173, well before its last blocks, so
+the fill loads the new columns while the old picture finishes, and the first
+new block follows the last old one by 8 cycles. Had every picture started
+again at slot 0, the new columns 0 to 3 would share slots with the old columns
+176 to 179, which the old picture's last blocks read, and the first new block
+would wait for them to finish: 264 cycles at each change of 90 x 16 pictures.
+The largest index is 16,334, for a 2160p picture that starts at slot 15, so
+the 14-bit index still leaves its top value free, which the fill uses to mark
+a closed picture.
+
+The intake and the fill each keep f in a 4-bit register, which changes once a
+picture and reaches the index adds only from its flop. The intake moves its
+copy on when it takes a picture's register set, by that set's S W modulo 16,
+and loads its stripe base with the old value at the same edge, so the base
+that it walks for stripe s is f + s W. The fill moves its copy on when it
+closes a picture, from the width and height that it took with the set. It
+reads the copy only after it has taken the next set, as the first expected
+column, and in the cycle of the stripe product, where f is added to the
+packet's column into a register beside the product. The adds in front of the
+fill's column-order compare and of the intake's query thus keep two operands
+each. Both copies count the same pictures by the same sizes, and a set cannot
+be written while it is committed, so they agree.
 
 Each packet carries its column in ``pix_tuser``, and the fill compares it with
 the column that it expects next. A malformed packet is dropped up to its
@@ -343,7 +364,8 @@ looks back at the registers except the scaler's factor lookup:
      - by >> 3
    * - ``slot_base``
      - 4
-     - (stripe x W) mod 16, so column c lies in slot (slot_base + c) mod 16
+     - (f + stripe x W) mod 16, with f the picture's first slot, so column c
+       lies in slot (slot_base + c) mod 16
    * - ``hops0``, ``hops1``
      - 2 each
      - Hops to make, already limited by MAX_HOPS
@@ -375,7 +397,7 @@ Intake and fill
 
 The fill owns the ring tags. Each slot holds {valid, complete, picture[1:0],
 index[13:0]}, where the picture is a two-bit sequence number of the fill and
-the index is stripe x W + column.
+the index is f + stripe x W + column, f being the picture's first slot.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@
 // and the index range of its columns is asked of the fill. In phase 0 the head
 // is admitted when its columns are complete, or passed through unrefined when
 // one of them can no longer arrive. The intake also keeps the output credits
-// and publishes the release point for the column ring.
+// and publishes the release point for the column ring. Column indices run on
+// from the previous picture's last slot, as in the fill.
 module mvr_desc_in
   import mvr_pkg::*;
 (
@@ -201,8 +202,33 @@ module mvr_desc_in
   assign height = pic_height[current_set];
   assign hop_limit = max_hops[current_set];
 
-  // Stripe base s * W, walked one stripe a cycle from the last head's stripe.
-  // Heads change stripe rarely and by one, so this replaces a multiplier.
+  // Slot after the last column of the picture whose set was taken last. It
+  // moves on by that picture's column count S x W modulo 16 as the set is
+  // taken, from the set's own registers, so the count's logic does not load
+  // the width and height that the walk and the picture compare use.
+  function automatic logic [3:0] column_count(logic [8:0] columns, logic [8:0] rows);
+    logic [3:0] stripes;
+    stripes = rows[6:3] + {3'd0, |rows[2:0]};
+    return stripes * columns[3:0];
+  endfunction
+
+  logic [3:0] next_slot;
+  logic [3:0] picture_columns;
+
+  assign picture_columns = column_count(pic_width[intake_taken[0]], pic_height[intake_taken[0]]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slot <= 4'd0;
+    end else if (take_set) begin
+      next_slot <= next_slot + picture_columns;
+    end
+  end
+
+  // Stripe base first slot + s * W, walked one stripe a cycle from the last
+  // head's stripe. Heads change stripe rarely and by one, so this replaces a
+  // multiplier. The picture's first slot enters only as the load value at
+  // the picture start, so the walk and the query adds keep two operands.
   logic [5:0]  walk_stripe;
   logic [13:0] walk_base;
   logic        in_picture;
@@ -219,7 +245,7 @@ module mvr_desc_in
       walk_base <= 14'd0;
     end else if (take_set) begin
       walk_stripe <= 6'd0;
-      walk_base <= 14'd0;
+      walk_base <= {10'd0, next_slot};
     end else if (head_valid & pic_open & in_picture & (walk_stripe < head_stripe)) begin
       walk_stripe <= walk_stripe + 6'd1;
       walk_base <= walk_base + {5'd0, width};
@@ -295,6 +321,13 @@ module mvr_desc_in
   end
 
   assign query_pic = pic_number;
+
+  // first slot and stripe base against the open picture's size
+  next_slot_count: assert property (@(posedge clk) disable iff (!rst_n)
+    pic_open & (walk_stripe == 6'd0) |-> next_slot == walk_base[3:0] + column_count(width, height));
+  walk_base_read: assert property (@(posedge clk) disable iff (!rst_n)
+    window_valid & !derived_valid & head_in_picture |->
+      walk_base == {10'd0, 4'(next_slot - column_count(width, height))} + {8'd0, head_stripe} * {5'd0, width});
 
   // output credits
   logic [3:0] credits;

@@ -4,7 +4,8 @@
 // reference's write phases, field beats go whole to the chain unit, and the
 // slot's tag turns complete once the chain unit has written both fields.
 // The pins reach flops only, the ready flop through its last gate, and the
-// FIFO counts a beat from its sampled handshake in the next cycle.
+// FIFO counts a beat from its sampled handshake in the next cycle. Column
+// indices, and so slots, run on from the previous picture's last column.
 module mvr_window_fill (
   input  logic                clk,
   input  logic                rst_n,
@@ -104,12 +105,15 @@ module mvr_window_fill (
   logic              set_avail;
   logic              resync;
   logic [13:0]       expected;
+  logic [3:0]        first_slot;
+  logic [3:0]        picture_columns;
 
   // packet in hand
   logic [14:0]       pkt_user;
   logic [5:0]        pkt_stripe;
   logic [8:0]        pkt_column;
   logic [13:0]       product;
+  logic [9:0]        column_offset;
   logic              outside;
   logic              final_column;
   logic [13:0]       column_index;
@@ -376,7 +380,7 @@ module mvr_window_fill (
       col_skip <= skip_columns;
       if (take_set) begin
         fill_pic <= fill_taken;
-        expected <= '0;
+        expected <= {10'd0, first_slot};
       end
       if (claim) begin
         resync <= 1'b0;
@@ -397,6 +401,27 @@ module mvr_window_fill (
     end
   end
 
+  // First slot of the open picture, or of the next one once the picture
+  // closes. It moves on by the closing picture's column count S x W modulo 16,
+  // from the width and height taken with its set, and the intake counts the
+  // same pictures by the same sizes. take_set reads it in state OPEN, after
+  // the close, and the first-beat checks only while the picture is open.
+  function automatic logic [3:0] column_count(logic [8:0] columns, logic [8:0] rows);
+    logic [3:0] stripes;
+    stripes = rows[6:3] + {3'd0, |rows[2:0]};
+    return stripes * columns[3:0];
+  endfunction
+
+  assign picture_columns = column_count(width, height);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_slot <= 4'd0;
+    end else if (close_picture) begin
+      first_slot <= first_slot + picture_columns;
+    end
+  end
+
   // The set of the picture that opens is bit 0 of its number, which is the
   // count of sets taken so far.
   always_ff @(posedge clk) begin
@@ -407,7 +432,9 @@ module mvr_window_fill (
   end
 
   // first-beat checks, one registered step at a time
-  assign column_index = product + {5'd0, pkt_column};
+  // The first slot joins the column beside the multiplier, so the index add in
+  // front of the order compares keeps two operands.
+  assign column_index = product + {4'd0, column_offset};
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
@@ -415,6 +442,7 @@ module mvr_window_fill (
     end
     if (state == PRODUCT) begin
       product <= 14'(pkt_stripe * width);
+      column_offset <= {1'b0, pkt_column} + {6'd0, first_slot};
       outside <= {pkt_stripe, 3'b000} >= height || pkt_column >= width;
       final_column <= {1'b0, pkt_stripe, 3'b000} + 10'd8 >= {1'b0, height} && {1'b0, pkt_column} + 10'd1 == {1'b0, width};
     end
@@ -504,6 +532,12 @@ module mvr_window_fill (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) query_last - query_first < 14'd16);
+
+  // registered column terms against their definition
+  column_offset_read: assert property (@(posedge clk) disable iff (!rst_n)
+    state == ORDER |-> column_offset == {1'b0, pkt_column} + {6'd0, first_slot});
+  column_index_read: assert property (@(posedge clk) disable iff (!rst_n)
+    state == ORDER |-> column_index == {10'd0, first_slot} + {8'd0, pkt_stripe} * {5'd0, width} + {5'd0, pkt_column});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
