@@ -60,7 +60,7 @@
     "data": [],
     "seconds": 8,
     "plusargs": [
-      "+test=basic",
+      "+test=basic,picture_wait",
       "+test=workload",
       "+test=late_stream",
       "+test=backpressure",
@@ -68,7 +68,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=zscan",
       "+test=packet_faults",
-      "+test=edges",
+      "+test=edges,column_release",
       "+test=pictures,factor_reads",
       "+test=random +seed=1",
       "+test=random +seed=2"
