@@ -265,6 +265,25 @@ through every chain of the routed netlist and sees it leave after exactly the
 chain's length with the listed polarity. Timing is signed off in the
 functional and shift modes only, so capture at speed is not covered.
 
+Spare cells
+-----------
+
+The layout holds 608 spare cells in 32 groups for metal-only changes after
+tape-out: scan flops, clock gates, buffers, inverters, NAND, NOR, AOI22,
+OAI22, AO22 (a multiplexer with an inverter on its select), XOR and full
+adders, with a tie cell in each group. Every logic cell of the macro has a
+group within 30 um. ``mvr_spares.csv`` in the views lists each spare with its
+name, master, group, location (lower-left corner, um) and orientation. The
+names follow ``spare_<group>_<kind><n>``.
+
+Spare gates have every input tied low to the tie cell of their group and
+their output open. Spare flops are leaves of the ``clk`` tree with D, SI and
+SE tied low, and sit on no scan chain, so they do not change the chain list
+or the shift patterns. A spare clock gate has its clock pin tied too and must
+be joined to a leaf net when it is used. The spares appear in ``mvr.v`` like
+any other cell, and the chip's LVS sees them. They start and end no data
+path and need no constraint of their own.
+
 Power
 -----
 
@@ -344,6 +363,8 @@ None of them is kept in the repository.
    * - ``mvr.v``, ``mvr_scan_chains.txt``
      - Scan-inserted netlist without taps, fill and decap cells, and the
        chains traced in the routed layout
+   * - ``mvr_spares.csv``
+     - The spare cells, checked against the list that placement made
    * - ``mvr_ss.spef``, ``mvr_ff.spef``
      - Parasitics extracted as sign-off extracts them (the kit's rules and
        the platform's cut resistances). The kit has one set of rules, so

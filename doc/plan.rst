@@ -928,6 +928,190 @@ holds them by case analysis in each mode.
 At most 32% of the cells may be SLVT. LVT is the base flavour, and SLVT is
 used only where timing needs it.
 
+Spare cells
+-----------
+
+The layout carries spare cells so that a fix found after tape-out can be made
+in metal alone. They are placed after global placement, tied off, and left
+for an ECO to take.
+
+We size the set from the two changes that release 1.1 already made. Its
+functional ECO took 32 cells: 8 scan flops, one clock gate, 7 gates and 16
+buffers, one buffer into and one out of each new flop for scan hold. The
+clock gate had to be an ICGx3, since it drives its flops without the buffer
+that the tree builder puts behind each gate, and a smaller one broke the
+70 ps clock-pin slew. The DR24 trial took 205 cells, mostly adders,
+multiplexers and compare logic in the fill. We spend about 1% of the 60,000
+placed cells, some 600 spares. Any circle of 45 um radius then holds about
+four groups, with 8 flops, 4 clock gates, 8 to 16 buffers and 40 or more
+gates, so a change of release 1.1's size fits anywhere in the block. A change
+of DR24's size does not fit in spares, and it needs new placement anyway,
+since that fix missed setup by 148 ps even with cells placed where it wanted
+them.
+
+The kinds are those of the two changes, from what the kit offers and the
+layout allows. The flow bars the ``xp`` and ``x1p`` sizes, so the smallest
+gates are x1. ASAP7 has no multiplexer cell, so AO22x1 with an inverter on the
+select stands in for one, and an XNOR is an XOR with an inverter. The full
+adder FAx1 is not barred and serves the adder and compare logic. Every group
+holds one tie cell (TIELOx1), to which all inputs of the group are tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 14 14 14
+
+   * - Kind
+     - Master
+     - Grid group
+     - Unit group
+     - Block
+   * - Scan flop
+     - SDFHx1
+     - 2
+     - 2
+     - 64
+   * - Clock gate
+     - ICGx3
+     - 1
+     - 1
+     - 32
+   * - Buffer
+     - BUFx2
+     - 4
+     - 2
+     - 118
+   * - Inverter
+     - INVx2
+     - 2
+     - 2
+     - 64
+   * - NAND
+     - NAND2x1
+     - 2
+     - 1
+     - 59
+   * - NOR
+     - NOR2x1
+     - 2
+     - 1
+     - 59
+   * - AND-OR-invert
+     - AOI22x1
+     - 1
+     - 1
+     - 32
+   * - OR-AND-invert
+     - OAI22x1
+     - 1
+     - 1
+     - 32
+   * - Multiplexer
+     - AO22x1
+     - 1
+     - 2
+     - 37
+   * - XOR
+     - XOR2x1
+     - 1
+     - 2
+     - 37
+   * - Full adder
+     - FAx1
+     - 1
+     - 3
+     - 42
+   * - Tie cell
+     - TIELOx1
+     - 1
+     - 1
+     - 32
+   * - All
+     -
+     - 19
+     - 19
+     - 608
+
+Every logic cell must have each kind within 30 um, so that an ECO's new wires
+stay short next to the wires it joins. Groups stand on a grid of 46 x 35 um,
+whose half diagonal is 28.9 um. The grid's columns follow the free core, so
+each channel between two luma macros gets a group at its middle and the strip
+west of the macros gets its own. Four rows of up to seven groups give 26
+groups, and the flow adds a group where a logic cell is still out of reach;
+in this layout that is one, in the narrow strip over the field macros. Five
+more groups sit beside the units where a late fix is most likely: the SAD
+array, both aligners, the window fill and the chain unit. Each goes to the
+20 x 20 um window with the most distinct registers of its unit. Counting
+cells instead would follow the chain unit's 1,024 field-beat flops, which
+sit beside the fill, away from its hop logic next to the field macros. That
+gives 32 groups of 19 cells and 608 spares. A group is laid out in three rows
+about 4 um wide, and detailed placement legalizes it with the rest.
+
+A spare gate has its inputs tied low and its output open, and is marked
+dont_touch, so that setup repair after placement, repair after the clock tree
+and the ECO round neither resize nor remove it. The tie nets are dont_touch
+too. The clock gates have their clock pin tied as well, and an ECO hooks one
+onto a leaf net of the tree, as release 1.1 did with its new gate.
+
+The spare flops are sinks of ``clk`` and the tree builder balances them with
+the other registers. The other choice, a tied clock pin, would make an ECO
+hang each new flop on a leaf net that was balanced without it, on a tree
+that had 16 ps of its 350 ps insertion left in release 1.1. That ECO's first
+trial hung its new clock gate on a leaf 60 ps later than the chain's flops
+ahead of it, and scan hold missed by 41 ps. A tied clock pin would also leave
+an unclocked register for the timer. On the tree, the 64 flops add 0.4% to
+the 18,000 sinks and need no new clock wiring when used. The builder stops
+at a dont_touch flop (ODB-0370), so the flops are left free of it. Their D
+input is tied, so they start no timing path and no repair touches them. They sit on no scan chain, with SI and SE tied low. The
+chains are stitched in global placement before the spares exist, and the
+reorder after the tree follows the stitched chains, so the spares never join
+one. An ECO that takes a spare flop puts it into a chain the way release 1.1
+did, with its SE on ``scan_en`` and a buffer on each side.
+
+Each spare is named ``spare_<group>_<kind><n>``, for example
+``spare_r1c2_nand0`` or ``spare_fill_fa2``. Grid groups are named by row and
+column (``r0c0`` in the south-west), added groups ``add0`` onwards, and unit
+groups after their unit. Placement writes the list of spares it made, and
+the hand-off views check every one of them against the final layout, by
+name and master, before they list the spares with their locations.
+
+What the spares cost was measured on two builds of the same sources, one
+without spares. Cell counts and areas leave out taps and fill, leakage is
+from the kit's SS Liberty, and the clock figures come from the project's
+clock check on the extracted final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Without spares
+     - With spares
+   * - Placed cells
+     - 60,503
+     - 60,203, of them 608 spares (1.0%)
+   * - Cell area
+     - 11,752 um2
+     - 11,755 um2, of it 86.0 um2 spares (0.73%)
+   * - Leakage at SS
+     - 2.155 mW
+     - 2.154 mW, of it 7.5 uW spares (0.35%)
+   * - ``clk`` sinks
+     - 17,961
+     - 18,025
+   * - Insertion and skew at SS
+     - 342 ps, 71 ps
+     - 324 ps, 66 ps
+   * - Insertion and skew at FF
+     - 214 ps, 44 ps
+     - 204 ps, 40 ps
+
+The spares shift every cell that legalization moves around them, and repair
+and the tree then come out a little differently, so the two builds differ by
+more than the spares alone: about 900 fewer other cells, mostly repair
+buffers, and 18 ps less insertion at SS. The spares' own share is the
+86 um2, the 7.5 uW of leakage and about 78 uW of internal power in the 64
+clocked flops at SS, against 24.5 mW in the clock network.
+
 Hand-off views
 --------------
 

@@ -62,6 +62,15 @@ export PRE_DETAIL_PLACE_TCL = $(flow_dir)/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
+# spare cells
+# Groups on a grid of 46 x 35 um put every logic cell within 30 um of each spare kind, and one more
+# group sits at the logic of each unit named here. The flow drops the floorplan's halo settings at
+# placement, so the spares take their own copy.
+export SPARE_PITCH = 46 35
+export SPARE_REACH = 30
+export SPARE_UNITS = u_sad u_fwd_aligner u_bwd_aligner u_fill u_chain
+export SPARE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
 # clock tree
 # A tree of BUFx12 to BUFx24 with M5 wire values stays inside the 350 ps insertion target, and the
 # larger buffers let the builder even out the branches behind the 1,455 clock gates. The slew aim is

@@ -69,7 +69,7 @@ $(eval $(call step,3_1_place_gp_skip_io,do-3_1_place_gp_skip_io,flow/scan_stitch
 $(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl flow/pins.csv,3_1_place_gp_skip_io))
 $(eval $(call step,3_3_place_gp,do-3_3_place_gp,,3_2_place_iop))
 $(eval $(call step,3_4_place_resized,do-3_4_place_resized,,3_3_place_gp))
-$(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_release.tcl flow/place_repair.tcl,3_4_place_resized))
+$(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_release.tcl flow/spares.tcl flow/place_repair.tcl,3_4_place_resized))
 $(eval $(call step,4_1_cts,do-4_1_cts do-4_cts,flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl tools/pnr.tcl tools/pnr.mk $(layout_sdc),3_5_place_dp))
 $(eval $(call step,5_1_grt,do-5_1_grt,flow/route_layers.tcl,4_1_cts))
 $(eval $(call step,5_2_route,do-5_2_route,,5_1_grt))

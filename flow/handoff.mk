@@ -25,6 +25,11 @@ $(handoff_dir)/mvr.lef: $(handoff_layout)
 $(handoff_dir)/mvr.v $(handoff_dir)/mvr_scan_chains.txt &: $(handoff_layout) $(project)/flow/scan_trace.tcl
 	$(call handoff,netlist,netlist)
 
+# spare cells, checked against the list that placement made
+$(results)/spares.txt: $(results)/3_5_place_dp.odb ;
+$(handoff_dir)/mvr_spares.csv: $(handoff_layout) $(results)/spares.txt
+	$(call handoff,spares,spares,HANDOFF_SPARES_PLACED=$(results)/spares.txt)
+
 # parasitics, then the constraints and timing models that read them
 # The extraction is the one that sign-off makes: OpenROAD's, from the DEF, with the kit's rules and the
 # platform's cut resistances. The kit has one set of rules, so the slow and fast files are the same.
@@ -63,8 +68,8 @@ $(handoff_logs)/readback_func_%.txt: $(handoff_dir)/mvr_func.sdc $(readback_inpu
 $(handoff_logs)/readback_shift_%.txt: $(handoff_dir)/mvr_shift.sdc $(readback_inputs)
 	$(call readback,shift)
 
-handoff_views := $(addprefix $(handoff_dir)/,mvr.gds mvr.lef mvr.v mvr_scan_chains.txt mvr_ss.spef mvr_ff.spef \
-  mvr_func.sdc mvr_shift.sdc mvr_ss.lib mvr_ff.lib)
+handoff_views := $(addprefix $(handoff_dir)/,mvr.gds mvr.lef mvr.v mvr_scan_chains.txt mvr_spares.csv mvr_ss.spef \
+  mvr_ff.spef mvr_func.sdc mvr_shift.sdc mvr_ss.lib mvr_ff.lib)
 handoff_readback := $(foreach mode,func shift,$(foreach corner,SS FF,$(handoff_logs)/readback_$(mode)_$(corner).txt))
 
 $(handoff_dir)/README.txt: $(handoff_views) $(handoff_readback) $(project)/flow/handoff_readme.tcl

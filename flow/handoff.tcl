@@ -1,5 +1,5 @@
 # Hand-off views of the final layout, one kind a session. HANDOFF_VIEW names the kind: abstract,
-# netlist, constraints (HANDOFF_MODE func or shift) or model (HANDOFF_CORNER SS or FF).
+# netlist, spares, constraints (HANDOFF_MODE func or shift) or model (HANDOFF_CORNER SS or FF).
 
 set platform $::env(PLATFORM_DIR)
 set view $::env(HANDOFF_VIEW)
@@ -180,6 +180,51 @@ switch $view {
     puts $file "# Instances are named as in mvr.v, where they stand as escaped identifiers."
     puts $file "# chain  position  parity  edge  cell  instance"
     puts $file [join $cells \n]
+    close $file
+  }
+
+  spares {
+    read_db $::env(HANDOFF_DB)
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Every spare that placement made must still stand in the final layout as it was made, since an
+    # ECO picks them by name and size.
+    set file [open $::env(HANDOFF_SPARES_PLACED)]
+    set made {}
+    foreach line [split [read $file] \n] {
+      if {[llength $line] == 2} {
+        dict set made {*}$line
+      }
+    }
+    close $file
+    if {![dict size $made]} {
+      error "no spare cells listed in $::env(HANDOFF_SPARES_PLACED)"
+    }
+    set rows {}
+    set faults {}
+    dict for {name master} $made {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend faults "$name is gone"
+        continue
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend faults "$name is now [[$inst getMaster] getName], was $master"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      regexp {^spare_(.+)_[a-z]+[0-9]+$} $name -> group
+      lappend rows [format "%s,%s,%s,%.3f,%.3f,%s" $name $master $group \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+    }
+    if {[llength $faults]} {
+      error "spare cells changed after placement: [join [lrange $faults 0 9] {; }]"
+    }
+
+    set file [open $out/mvr_spares.csv w]
+    puts $file "name,master,group,x_um,y_um,orientation"
+    puts $file [join $rows \n]
     close $file
   }
 

@@ -55,6 +55,16 @@ set clocking [join [lmap {clock numbers} $by_clock {
   string cat [chain_names $numbers] [expr {[llength $numbers] == 1 ? " shifts" : " shift"}] " on " $clock
 }] " and "]
 
+# spare cells by master
+set spares {}
+set spare_groups {}
+foreach line [lrange [split [string trim [contents $views/mvr_spares.csv]] \n] 1 end] {
+  lassign [split $line ,] name master group
+  dict incr spares $master
+  dict set spare_groups $group 1
+}
+set spare_table [join [lmap {master count} $spares {format "  %-26s %4d" $master $count}] \n]
+
 set readback {}
 foreach path $::env(HANDOFF_READBACK) {
   lappend readback [string trim [contents $path]]
@@ -82,6 +92,8 @@ mvr_ss.lib           Timing model at SS, $ss_voltage V $ss_temperature C, librar
 mvr_ff.lib           Timing model at FF, $ff_voltage V $ff_temperature C, library $ff_name.
 mvr.v                Scan-inserted netlist, without taps, fill and decap cells.
 mvr_scan_chains.txt  The [llength $chains] scan chains: ports, clock, length and cell order.
+mvr_spares.csv       The spare cells: name, master, group, location (um, lower left) and
+                     orientation.
 mvr_ss.spef          Parasitics for the slow corner.
 mvr_ff.spef          Parasitics for the fast corner.
 mvr_func.sdc         Constraints of the functional mode.
@@ -130,5 +142,16 @@ both clock ports run at 10 ns.
 mvr_scan_chains.txt lists, for each chain, its scan-in and scan-out ports, clock, length
 and whether scan-out shows the inverse of scan-in, and then every cell in shift order from
 scan-in, with the clock edge it shifts on and the parity of the bit it holds against the
-bit that entered."
+bit that entered.
+
+Spare cells
+-----------
+
+The layout holds [tcl::mathop::+ {*}[dict values $spares]] spare cells in [dict size $spare_groups] groups for metal-only changes, each
+named spare_<group>_<kind><n>. Every input is tied low to the tie cell of its group, and
+every output is open. The spare flops are on the clk tree, with D, SI and SE tied, and on no
+scan chain. The spare clock gates have their clock pin tied and must be hooked to a leaf of
+the tree when used.
+
+[string trimright $spare_table]"
 close $file

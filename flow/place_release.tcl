@@ -3,3 +3,6 @@
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+
+# Spare cells go in now, so that legalization finds them sites.
+source [file join [file dirname [info script]] spares.tcl]
