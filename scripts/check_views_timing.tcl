@@ -134,13 +134,13 @@ foreach {interface pattern} {desc desc_* pix pix_* vec vec_* apb apb_* scan scan
         set slack [expr {($direction eq "input") == ($delay eq "max") ? $slack - $shift : $slack + $shift}]
       }
       if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $end $port_end]]]
+        set worst [list $slack [get_full_name [get_property $end $port_end]] [get_name [get_property $end $port_clock]]]
       }
     }
     if {$worst eq ""} {
       puts $figures "$interface $direction none"
     } else {
-      puts $figures [format "%s %s %.2f %s" $interface $direction {*}$worst]
+      puts $figures [format "%s %s %.2f %s %s" $interface $direction {*}$worst]
     }
   }
 }

@@ -25,14 +25,14 @@ if {$summary eq ""} {
   lappend faults "the port check wrote no summary"
 }
 
-# {interface direction} -> {slack port}
+# {interface direction} -> {slack port clock}
 proc figures {path} {
   set found {}
   foreach line [lines $path] {
     if {[regexp {^(\w+) (input|output) none$} $line -> interface direction]} {
       dict set found [list $interface $direction] none
-    } elseif {[regexp {^(\w+) (input|output) (-?[0-9.]+) (\S+)$} $line -> interface direction slack port]} {
-      dict set found [list $interface $direction] [list $slack $port]
+    } elseif {[regexp {^(\w+) (input|output) (-?[0-9.]+) (\S+) (\S+)$} $line -> interface direction slack port clock]} {
+      dict set found [list $interface $direction] [list $slack $port $clock]
     } else {
       error "unread line in $path: $line"
     }
@@ -40,10 +40,12 @@ proc figures {path} {
   return $found
 }
 
-# The model and the flat timing may count the budgets from origins a few ps apart, which moves every
-# input one way and every output the other by the same amount. That common offset is taken out first
-# (the median over the interfaces) and held to the port-skew limit; what remains must lie within the
-# tolerance.
+# The model and the flat timing may count a clock's budgets from origins a few ps apart, which moves
+# every input of that clock one way and every output the other by the same amount. That common offset
+# is taken out first, clock by clock (the median over the clock's interfaces), and held to the
+# port-skew limit; what remains must lie within the tolerance. Where a clock has only two figures, as
+# pclk with the APB inputs and outputs, the offset is their mean, so an error on one side shows at half
+# its size on each.
 set worst {SS 0 FF 0}
 set offsets {}
 set compared 0
@@ -68,6 +70,10 @@ foreach corner {SS FF} {
       }
       continue
     }
+    if {[lindex $figure 2] ne [lindex $other 2]} {
+      lappend faults "$interface ${direction}s: clock [lindex $figure 2] flat and [lindex $other 2] in the $corner model"
+      continue
+    }
     incr compared
     set sign [expr {$direction eq "input" ? -1 : 1}]
     lappend pairs [list $interface $direction $figure $other [expr {$sign * ([lindex $other 0] - [lindex $figure 0])}]]
@@ -81,19 +87,24 @@ foreach corner {SS FF} {
     continue
   }
 
-  set shifts [lsort -real [lmap pair $pairs { lindex $pair 4 }]]
-  set count [llength $shifts]
-  set offset [expr {($count % 2) ? [lindex $shifts [expr {$count / 2}]] \
-    : ([lindex $shifts [expr {$count / 2 - 1}]] + [lindex $shifts [expr {$count / 2}]]) / 2.0}]
-  dict set offsets $corner $offset
-  if {abs($offset) > $origin_limit} {
-    lappend faults [format "the %s model's budgets count from %.1f ps off the flat origin, over the %s ps port-skew limit" \
-      $corner $offset $origin_limit]
+  set clock_offset {}
+  foreach clock [lsort -unique [lmap pair $pairs { lindex $pair 2 2 }]] {
+    set shifts [lsort -real [lmap pair $pairs { expr {[lindex $pair 2 2] eq $clock ? [lindex $pair 4] : [continue]} }]]
+    set count [llength $shifts]
+    set offset [expr {($count % 2) ? [lindex $shifts [expr {$count / 2}]] \
+      : ([lindex $shifts [expr {$count / 2 - 1}]] + [lindex $shifts [expr {$count / 2}]]) / 2.0}]
+    dict set clock_offset $clock $offset
+    dict lappend offsets $corner [format "%.1f (%s)" $offset $clock]
+    if {abs($offset) > $origin_limit} {
+      lappend faults [format "the %s model's %s budgets count from %.1f ps off the flat origin, over the %s ps port-skew limit" \
+        $corner $clock $offset $origin_limit]
+    }
   }
   # A model that shows more slack than flat timing could hide a miss at the chip, so that side has the
   # tolerance. One that shows less only costs the chip margin, and may do so up to the pessimism limit.
   foreach pair $pairs {
     lassign $pair interface direction figure other shift
+    set offset [dict get $clock_offset [lindex $figure 2]]
     set sign [expr {$direction eq "input" ? -1 : 1}]
     set excess [expr {$sign * ($shift - $offset)}]
     if {abs($excess) > abs([dict get $worst $corner])} {
@@ -107,8 +118,8 @@ foreach corner {SS FF} {
   }
 }
 
-set timing [format "model slack %+.1f ps from flat at worst for setup at SS and %+.1f ps for hold at FF after common offsets of %.1f and %.1f ps (at most %s and %s ps more, %s ps less, offsets up to %s ps, %d figures)" \
-  [dict get $worst SS] [dict get $worst FF] [dict get $offsets SS] [dict get $offsets FF] \
+set timing [format "model slack %+.1f ps from flat at worst for setup at SS and %+.1f ps for hold at FF after common offsets of %s ps at SS and %s ps at FF (at most %s and %s ps more, %s ps less, offsets up to %s ps, %d figures)" \
+  [dict get $worst SS] [dict get $worst FF] [join [dict get $offsets SS] {, }] [join [dict get $offsets FF] {, }] \
   $tolerance(SS) $tolerance(FF) $pessimism_limit $origin_limit $compared]
 if {[llength $faults]} {
   foreach text $faults {
