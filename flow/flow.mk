@@ -193,3 +193,9 @@ flow-picture: $(work)/3_5_place_dp/placement.png
 flow-ir: $(work)/3_5_place_dp/power_sources.toml
 flow-clean:
 	rm -rf $(work)
+
+# what the spare cells cost in the final layout: cells, area and leakage at the slow corner
+$(final)/spare_cost.txt: $(final)/mvr.gds $(project)/flow/spare_cost.tcl
+	cd $(project) && SPARE_COST_REPORT=$@ $(orfs_make) FLOW_VARIANT=eco run RUN_SCRIPT=$(project)/flow/spare_cost.tcl \
+	  RUN_LOG_NAME_STEM=spare_cost > /dev/null
+flow-spare-cost: $(final)/spare_cost.txt
