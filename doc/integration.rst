@@ -11,6 +11,14 @@ figures below are in the Novaculite-MVR design plan.
 Placement
 ---------
 
+Release 1.2 is a new implementation of the macro on the floorplan of
+releases 1.0 and 1.1: its size, ports, pins, pin order and pin shapes are
+those of the abstract the chip already holds, and the LEF is unchanged in
+those. Every other view is new: placement, clock tree, scan chains, routing,
+timing models, parasitics and netlist. Test patterns made for the scan
+chains of 1.1 do not apply to 1.2, and must be generated again from the new
+chain list. APB timing is as in 1.1.
+
 The macro is 281.34 x 140.67 um and is placed upright (R0), with the
 descriptor pins facing north. The pin edges and the direction of each pin
 layer assume that orientation, so the macro must not be rotated or mirrored.
@@ -165,6 +173,12 @@ descriptor order, with ``vec_tlast`` copied from ``desc_tlast``. It may hold
 ``vec_tready`` low at any time. Back-pressure stops blocks at the intake, so
 it costs throughput but never data.
 
+A picture change costs no block slot in release 1.2, whatever the pictures'
+column counts, as long as the next picture's register set is committed
+before the old picture's last block (DR24 in the review table). In 1.0 and
+1.1 the first block of a picture whose predecessor's column count was not a
+multiple of 16 waited, 264 cycles for 720 x 128 pictures.
+
 After a core reset both streams must resume in the same picture, for example
 both at the start of the next picture. The macro numbers pictures from zero
 after the reset on each stream separately, so a stream that resumed one picture
@@ -202,7 +216,7 @@ access takes several ``pclk`` cycles, because it is carried into the core
 domain by a handshake. In release 1.1 the core takes one cycle more for each
 access than in 1.0, since a factor read now takes its entry index into a core
 register first; a read of a FACTOR entry returns that entry whatever lookups
-are under way.
+are under way. Release 1.2 keeps that timing.
 
 Resets
 ------
@@ -249,11 +263,9 @@ clock ports run at 10 ns. In functional operation both are 0. Clock gates take
 ``scan_en`` as their test enable, so every gated flop shifts. The chains are
 inserted by the layout flow. ``mvr_scan_chains.txt`` in the views lists each
 chain (ports, clock, length and whether it inverts) and every cell in shift
-order with its polarity, for pattern generation. Chains 0 to 14 hold 1,195 to
-1,202 cells each and chain 15 holds 76. Release 1.1's eight new flops sit in
-chains 10, 12 and 13, each just ahead of a factor-table flop and behind a
-buffer, so those chains are longer than in 1.0 and two of them changed
-polarity; the chain list of the views gives the result. Scan flops shift out of their
+order with its polarity, for pattern generation. The chains of release 1.2
+are stitched anew by the layout, so their order, lengths and polarities
+differ from those of 1.1, and 1.1's patterns no longer apply. Scan flops shift out of their
 inverting output, so a chain inverts where its count of inversions is odd;
 the file gives the result for each chain.
 
@@ -277,9 +289,9 @@ name, master, group, location (lower-left corner, um) and orientation. The
 names follow ``spare_<group>_<kind><n>``.
 
 Spare gates have every input tied low to the tie cell of their group and
-their output open. Spare flops are leaves of the ``clk`` tree with D, SI and
-SE tied low, and sit on no scan chain, so they do not change the chain list
-or the shift patterns. A spare clock gate has its clock pin tied too and must
+their output open. Spare flops are clocked from the nearest leaf of the
+``clk`` tree, with D, SI and SE tied low, and sit on no scan chain, so they
+do not change the chain list or the shift patterns. A spare clock gate has its clock pin tied too and must
 be joined to a leaf net when it is used. The spares appear in ``mvr.v`` like
 any other cell, and the chip's LVS sees them. They start and end no data
 path and need no constraint of their own.
@@ -458,10 +470,6 @@ Known weaknesses
   deck: metal and vias were traced to the cells' pins, and no device was
   extracted.
 - Power leaves out glitches.
-- A picture change waits when the picture's column count is not a multiple
-  of 16 (DR24 in the review table): 264 cycles for pictures 720 samples wide
-  and 128 rows high, and 40 for 64 rows. 2160p, 1080p and 720p are not
-  affected. Release 1.1 does not fix it.
 - ``pix_tvalid`` and ``pix_tlast`` reach the ready flop of the window fill
   through three gates in the final netlist (DR26), since ``pix_tready`` must fall in the cycle after
   a full FIFO or a picture's last beat.

@@ -1052,20 +1052,26 @@ and the ECO round neither resize nor remove it. The tie nets are dont_touch
 too. The clock gates have their clock pin tied as well, and an ECO hooks one
 onto a leaf net of the tree, as release 1.1 did with its new gate.
 
-The spare flops are sinks of ``clk`` and the tree builder balances them with
-the other registers. The other choice, a tied clock pin, would make an ECO
-hang each new flop on a leaf net that was balanced without it, on a tree
-that had 16 ps of its 350 ps insertion left in release 1.1. That ECO's first
-trial hung its new clock gate on a leaf 60 ps later than the chain's flops
-ahead of it, and scan hold missed by 41 ps. A tied clock pin would also leave
-an unclocked register for the timer. On the tree, the 64 flops add 0.4% to
-the 18,000 sinks and need no new clock wiring when used. The builder stops
-at a dont_touch flop (ODB-0370), so the flops are left free of it. Their D
-input is tied, so they start no timing path and no repair touches them. They sit on no scan chain, with SI and SE tied low. The
-chains are stitched in global placement before the spares exist, and the
-reorder after the tree follows the stitched chains, so the spares never join
-one. An ECO that takes a spare flop puts it into a chain the way release 1.1
-did, with its SE on ``scan_en`` and a buffer on each side.
+The spare flops are clocked by ``clk`` in the layout, so that an ECO that
+takes one needs no new clock wiring. A tied clock pin would make that ECO
+hang each new flop on a leaf net that was balanced without it, on a tree with
+little of its 350 ps insertion left; release 1.1's first trial hung its new
+clock gate on a leaf 60 ps later than the chain's flops ahead of it, and
+scan hold missed by 41 ps. The spare flops do not, however, go through the
+tree builder as sinks. Given them as sinks, it built about 300 more clock
+buffers, most of them a leaf buffer in front of a single clock gate, and the
+clock network took 2.6 mW more on the workload (runs R24, R25 and the
+trials of ``runs/release_1_2.rst``). Placement therefore leaves their clock
+pins on the group's tie net, and once the tree stands each goes onto the
+nearest leaf net of the plain ``clk`` that already clocks flops, where one
+more clock pin changes the leaf's delay by well under a picosecond. The
+builder stops at a dont_touch flop (ODB-0370), so the flops are left free
+of it. Their D input is tied, so they start no timing path and no repair
+touches them. They sit on no scan chain, with SI and SE tied low. The chains
+are stitched in global placement before the spares exist, and the reorder
+after the tree follows the stitched chains, so the spares never join one. An
+ECO that takes a spare flop puts it into a chain the way release 1.1 did,
+with its SE on ``scan_en`` and a buffer on each side.
 
 Each spare is named ``spare_<group>_<kind><n>``, for example
 ``spare_r1c2_nand0`` or ``spare_fill_fa2``. Grid groups are named by row and
@@ -1074,43 +1080,54 @@ groups after their unit. Placement writes the list of spares it made, and
 the hand-off views check every one of them against the final layout, by
 name and master, before they list the spares with their locations.
 
-What the spares cost was measured on two builds of the same sources, one
-without spares. Cell counts and areas leave out taps and fill, leakage is
-from the kit's SS Liberty, and the clock figures come from the project's
-clock check on the extracted final layout.
+What the spares cost was measured on two layouts of the same RTL and flow:
+R27, commit 815a8b4 built with its spare-cell step taken out, and R28, with
+the spares hung on the tree as above.
+Cell counts and areas leave out taps and fill (``make flow-spare-cost``),
+leakage is from the kit's SS Liberty, and the clock figures come from the
+project's clock check on the extracted final layout. Timing and power are
+sign-off's.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Without spares
-     - With spares
+     - R27, without spares
+     - R28, with spares
    * - Placed cells
-     - 60,503
-     - 60,203, of them 608 spares (1.0%)
+     - 60,469
+     - 60,557, of them 608 spares (1.0%)
    * - Cell area
-     - 11,752 um2
-     - 11,755 um2, of it 86.0 um2 spares (0.73%)
+     - 11,760 um2
+     - 11,793 um2, of it 85.9 um2 spares (0.73%)
    * - Leakage at SS
-     - 2.155 mW
-     - 2.154 mW, of it 7.5 uW spares (0.35%)
-   * - ``clk`` sinks
-     - 17,961
-     - 18,025
+     - 2.33 mW
+     - 2.33 mW, of it 6.9 uW spares (0.3%)
+   * - ``clk`` sinks, clock buffers
+     - 17,979, 1,737
+     - 18,043, 1,704
    * - Insertion and skew at SS
-     - 342 ps, 71 ps
-     - 324 ps, 66 ps
+     - 326 ps, 42 ps
+     - 316 ps, 59 ps
    * - Insertion and skew at FF
-     - 214 ps, 44 ps
-     - 204 ps, 40 ps
+     - 205 ps, 28 ps
+     - 202 ps, 37 ps
+   * - Setup at SS, hold at FF
+     - +57.7 ps, +7.0 ps
+     - +47.6 ps, +8.5 ps
 
-The spares shift every cell that legalization moves around them, and repair
-and the tree then come out a little differently, so the two builds differ by
-more than the spares alone: about 900 fewer other cells, mostly repair
-buffers, and 18 ps less insertion at SS. The spares' own share is the
-86 um2, the 7.5 uW of leakage and about 78 uW of internal power in the 64
-clocked flops at SS, against 24.5 mW in the clock network.
+The spares move every cell that legalization moves around them, and repair
+and the tree then come out differently, so the two layouts differ by more
+than the spares alone. The spares' own share is the 85.9 um2, the 6.9 uW of
+leakage and 73 uW of internal power in the 64 clocked flops at SS (at the
+flow's default activity), against about 9 mW in the clock network on the
+workload. The spare flops arrive between 296 and 316 ps at SS, and the
+latest other sink at 315 ps, so they add about a picosecond to the skew; the
+rest of R28's skew is the SRAM clock pins' lead (the earliest sink is a field
+SRAM at 257 ps). The setup figure moved with the layout: R28's worst path
+runs from the chain unit's accumulator into a field SRAM's address through
+three hold buffers that the SRAM's hold time takes (``runs/release_1_2.rst``).
 
 Hand-off views
 --------------

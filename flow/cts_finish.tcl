@@ -102,6 +102,48 @@ foreach {name net_name} $::sram_clocks {
   utl::info FLW 932 [format "Clock tree: %s behind %s on %s, tap at %.1f ps, %.1f um away, earliest driving flop at %.1f ps." \
     $name [$buffer getName] [$tap_net getName] $arrival $distance $earliest]
 }
+# Spare flops
+# Each goes onto the nearest leaf of the plain clk that already clocks flops, where one more clock pin
+# changes the leaf's delay by well under a picosecond. As sinks of the tree builder, the 64 spare flops
+# had cost about 300 more clock buffers: the builder gave some 250 clock gates a leaf buffer each.
+set leaves {}
+foreach tap $taps {
+  lassign $tap net arrival x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $tap
+      break
+    }
+  }
+}
+set hung 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_sdff* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach tap $leaves {
+    lassign $tap net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {![llength $best]} {
+    utl::error FLW 933 "Clock tree: no leaf of clk for [$inst getName]."
+  }
+  # the tie net is dont_touch against repair, and lets go of the pin only here
+  set tie_net [$pin getNet]
+  $tie_net setDoNotTouch 0
+  $pin disconnect
+  $tie_net setDoNotTouch 1
+  $pin connect [lindex $best 1]
+  incr hung
+}
+utl::info FLW 934 "Clock tree: $hung spare flops hung on their nearest leaves of clk."
+
 global_connect
 detailed_placement
 

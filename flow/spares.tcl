@@ -232,11 +232,11 @@ for {set added 0} {1} {incr added} {
 
 # cells
 # Every input is held low by the group's own tie cell, and outputs stay open. Gates are dont_touch, so
-# that no repair resizes or removes them. Flops are sinks of clk and stay free of dont_touch, which
-# would stop the tree builder. Their scan pins are tied too, so they stand on no chain.
+# that no repair resizes or removes them. Flops stay free of dont_touch, which would stop the tree
+# builder. Their scan pins are tied too, so they stand on no chain. Their clock pins wait on the tie
+# net until the tree stands, and then go onto its nearest leaf (cts_finish.tcl).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set clock [[$block findBTerm clk] getNet]
 set created 0
 set area 0.0
 set report [open $::env(RESULTS_DIR)/spares.txt w]
@@ -254,11 +254,7 @@ foreach {group x y width recipe} $groups {
         if {![$iterm isInputSignal]} {
           continue
         }
-        if {$kind eq "sdff" && [[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $clock
-        } else {
-          $iterm connect $tie_net
-        }
+        $iterm connect $tie_net
       }
       if {$kind ne "sdff"} {
         $inst setDoNotTouch 1
