@@ -7,7 +7,7 @@ include $(project)/tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
 CELL_VT ?= LVT
 PYTHON ?= python3
 
