@@ -192,18 +192,19 @@ that covers each case.
        90 x 16 blocks, and 40 cycles for 90 x 8 blocks, because a column is
        released only once the head is 5 columns past it
      - Minor
-     - Open. Starting each picture's column indices at a first slot that
-       moves on by the picture's column count, in the intake and the fill,
-       removed the wait in a trial (8 cycles at every change). As an ECO on
-       the 1.0 layout it added 205 cells and swept 45 (0.4% of the cells),
-       outside the SAD array and the aligners, but it puts a 14-bit add in
-       front of the fill's column-order compare, and the ECO layout missed
-       setup by 148 ps at ``u_fill.earlier``. It belongs to a re-implemented
-       release
-     - ``workload`` uses column counts that are multiples of 16. A trial
-       bench case (waits above 16 cycles fail) failed on the 1.0 RTL with
-       264 cycles and passed on the trial RTL; it is not in release 1.1's
-       bench, since the fix is not
+     - Fixed in release 1.2, at its cause: the slots are numbered on from
+       picture to picture, so column k of a picture lies in slot (f + k)
+       mod 16, with f moving on by S W mod 16 at each picture. The intake
+       and the fill each keep f in a register that changes once a picture;
+       the fill adds it to the packet's column beside the stripe product,
+       and the intake loads it as its stripe base, so nothing joins the add
+       in front of the fill's column-order compare or the intake's walk (an
+       ECO trial on release 1.0 that added it there missed setup by 148 ps)
+     - ``picture_wait`` (in the ``basic`` run): 90-block-wide pictures of 8
+       and 16 block rows back to back, every output gap at most the 8-cycle
+       block slot. It failed on release 1.1's RTL (40 and 264 cycles) and
+       passes on 1.2's (8 at every change). The assertions of both units tie
+       each registered term to its definition
    * - DR25
      - The aligner reads its 13-entry patch rows with 4-bit indexes, so a
        read could pass the end of the array, where the RTL gives x and two
@@ -257,7 +258,7 @@ that covers each case.
        core flop loaded after the synchronized request, and the access
        executes a cycle later, so the port takes only core flops. The
        constraints' reason beside the bound says so
-     - ``factor_reads`` in the ECO's bench patch (every entry of both sets
+     - ``factor_reads`` (in the ``pictures`` run; every entry of both sets
        read back while blocks stream, at every offset of the block slot);
        it passed on 1.0 and on the patched RTL and failed on a copy that
        takes the response in the cycle the index loads. Sign-off's crossings

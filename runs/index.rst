@@ -229,6 +229,72 @@ Each run has its record beside this page.
      - 11,664
      - 59,315
      - Release 1.1; ``eco_1_1.rst``
+   * - R24
+     - 0372e5d
+     - sources of 1.1, pins from the list; sign-off's slack and clocks
+     - +59.4 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - R25
+     - 665f5ac
+     - DR24's fix; sign-off's slack and frozen
+     - +57.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
+   * - R26
+     - 815a8b4
+     - spares as tree sinks; whole sign-off with ``--record``, own checks
+     - +49.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     -
+     - 0
+     - 11,848
+     - 60,344
+     - SIGNOFF PASS, views check failed (one offset for both clocks); ``release_1_2.rst``
+   * - R27
+     - 815a8b4
+     - the same without spares; clock checks, sign-off's slack
+     - +57.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     -
+     -
+     - 11,760
+     - 60,469
+     - ``release_1_2.rst``
+   * - R28
+     - a196a98
+     - spare flops hung after the tree; whole sign-off with ``--record``, proof, own checks
+     - +47.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 2 tracks
+     - 0
+     - 11,793
+     - 60,557
+     - SIGNOFF PASS; ``release_1_2.rst``
+   * - R29
+     - a196a98
+     - bench of 1.2 on 1.1's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``picture_wait`` fails (40 and 264 cycles); ``release_1_2.rst``
 
 RTL freeze
 ----------
