@@ -109,35 +109,35 @@ matched arrival. The timing model states the macro's own insertion delay.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R23)
+   * - Figure (R28)
      - SS
      - TT
      - FF
    * - Mean ``clk`` arrival at the registers (sign-off)
-     - 309 ps
-     - 235 ps
-     - 194 ps
+     - 291 ps
+     - 222 ps
+     - 184 ps
    * - Latest ``clk`` arrival over registers and SRAM clock pins
-     - 334 ps
+     - 316 ps
      -
-     - 208 ps
+     - 202 ps
    * - Skew over registers and SRAM clock pins
-     - 49 ps
+     - 59 ps
      -
-     - 30 ps
+     - 37 ps
    * - Port registers against the mean arrival, worst
-     - 12.0 ps
-     - 9.4 ps
-     - 7.7 ps
+     - 9.3 ps
+     - 7.9 ps
+     - 7.5 ps
    * - Mean ``pclk`` arrival at the registers (sign-off)
-     - 175 ps
-     - 134 ps
-     - 111 ps
+     - 233 ps
+     - 177 ps
+     - 145 ps
 
 The SRAM clock pins are clocked about 55 ps (SS) ahead of the flops that
 drive them, which is most of the skew. The worst clock-pin transition is
-62.1 ps at SS against the constraints' 70 ps clock-path limit, and
-40.3 ps at the register pins at TT against sign-off's 60 ps.
+66.2 ps at SS against the constraints' 70 ps clock-path limit, and
+45.2 ps at the register pins at TT against sign-off's 60 ps.
 
 Streams
 -------
@@ -326,13 +326,13 @@ each rail on a 43.2 x 40 um staggered pitch with the two rails offset:
 Each bump feeds its strap at three points across its 16 um pad (84 points for
 VDD and 54 for VSS, listed in the sign-off configuration). The chip must
 connect its grid to the macro's straps at those bumps or more densely. The
-static drop inside the macro is then at most 1.40% (9.8 mV on VSS, R23), within the 3% that is
+static drop inside the macro is then at most 1.60% (11.2 mV on VSS, R28), within the 3% that is
 the macro's share of the chip's budget; the chip's own drop up to the bumps
 adds to it.
 
 The power on the workload run of the testbench (sixteen-channel traffic, one
-block every 8 cycles, both clocks at speed) is 109.8 mW at TT (R23): 84.5 mW
-of it is the SRAM estimate below, 9.7 mW the clock network and
+block every 8 cycles, both clocks at speed) is 110.6 mW at TT (R28): 84.9 mW
+of it is the SRAM estimate below, 10.2 mW the clock network and
 1.4 mW leakage. It leaves out glitches, since the activity comes from a
 simulation without cell delays, and the SRAMs' real power. Leakage at SS is
 several times that at TT.
@@ -349,11 +349,10 @@ an estimate.
 Hand-off views
 --------------
 
-``make signoff`` builds the views of release 1.1 into
-``build/flow/eco_1_1/views`` from the ECO layout (``make eco-views``), with the
-same rules that build release 1.0's into ``build/flow/views``. The release
-views come from run R23, ``make signoff`` in a clean clone of release 1.1.
-None of them is kept in the repository.
+``make signoff`` builds the views of release 1.2 into ``build/flow/views``.
+The release views come from run R30, ``make signoff`` in a clean clone of
+release 1.2. None of them is kept in the repository. The LEF's size, pins and
+pin shapes are those of releases 1.0 and 1.1; every other view is new.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +393,10 @@ the netlist together and holds them to one port list, with every pin on the
 edge that the interface gives it. It then times each model with the
 specification's budgets and compares each interface's worst boundary slack
 with flat timing of the netlist and SPEF, setup at SS and hold at FF. On the
-layout of release 1.1 the models show at most 3.3 ps less slack than flat
-timing (setup at SS) and 0.2 ps more (hold at FF) once a common offset of
-7.3 ps (SS) and -3.1 ps (FF) is taken out. That offset moves every input
+layout of release 1.2 (R28) the models show at most 0.8 ps less slack than
+flat timing (setup at SS) and 1.1 ps more (hold at FF) once a common offset
+is taken out for each clock: 9.0 ps for ``clk`` and 7.8 ps for ``pclk`` at
+SS, -3.8 ps and -3.3 ps at FF. That offset moves every input of its clock
 one way and every output the other: the model counts the budgets from its
 clock pin, and the flat timing from the register nearest the mean clock
 arrival. Treat the models' arcs like those of any cell, derates included.
@@ -409,55 +409,64 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.1 is signed off by run R23, a whole sign-off with the release bars
-on the ECO layout, rebuilt with release 1.0 from a clean clone. Its figures
-equal those of R22 on the same layout. Release 1.0 (commit 1ba5869) was
-signed off by R17. The README holds the targets table; ``runs/`` holds the
+Release 1.2 is signed off by R28 in the main build and by the release run
+R30 in a clean clone (``runs/release_1_2.rst``). Release 1.1 (commit 45ff189)
+was signed off by R23, and release 1.0 (commit 1ba5869) by R17. The README holds the targets table; ``runs/`` holds the
 record of each run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 18 18
+   :widths: 34 22 14 14 16
 
    * - Figure
      - Target
      - 1.0 (R17)
      - 1.1 (R23)
+     - 1.2 (R28)
    * - Setup slack, ``func`` at SS
      - at least 0
      - +54.9 ps
      - +54.9 ps
+     - +47.6 ps
    * - Hold slack, ``func`` and ``shift`` at FF
      - at least 0
      - +5.0 ps
      - +4.6 ps
+     - +8.5 ps
    * - Setup slack, ``shift`` at SS
      - at least 0
      - +155.6 ps
      - +237.3 ps
+     - +226.4 ps
    * - Clock insertion and skew at SS
      - at most 350 ps and 80 ps
      - 334 ps and 49 ps
      - 334 ps and 49 ps
+     - 316 ps and 59 ps
    * - Cycles per block on the workload
      - at most 8
+     - 8.0
      - 8.0
      - 8.0
    * - Static IR drop per rail
      - at most 3%
      - 1.40%
      - 1.40% (9.8 mV, VSS; VDD 1.38%)
+     - 1.60% (11.2 mV, VSS)
    * - Power on the workload, TT
      - recorded
      - 109.8 mW
      - 109.8 mW
+     - 110.6 mW
    * - Cells after synthesis
      - about 50,000
      - 46,470
      - 46,401
+     - 46,898
    * - DRC, LVS, routing
      - clean
      - clean
+     - clean (with the scope below)
      - clean (with the scope below)
 
 Known weaknesses
@@ -465,7 +474,7 @@ Known weaknesses
 
 - The SRAMs are the kit's fakeram abstracts with typical-only timing and
   estimated power. Every figure on a path through a macro is an estimate.
-- Hold at FF is met by +4.6 ps in the worst case, on a window input.
+- Hold at FF is met by +8.5 ps in the worst case, on a scan path.
 - DRC ran on 87 of the die's 435 windows of 10 um, and ASAP7 has no LVS
   deck: metal and vias were traced to the cells' pins, and no device was
   extracted.
@@ -475,3 +484,6 @@ Known weaknesses
   a full FIFO or a picture's last beat.
 - The timing models cover the functional mode only; shift is timed from the
   netlist and the shift SDC.
+- A spare clock gate has its clock pin tied and must be hung on a leaf net of
+  the tree by the ECO that uses it; the tree has 34 ps of its 350 ps
+  insertion left at SS (R28).

@@ -1060,7 +1060,7 @@ clock gate on a leaf 60 ps later than the chain's flops ahead of it, and
 scan hold missed by 41 ps. The spare flops do not, however, go through the
 tree builder as sinks. Given them as sinks, it built about 300 more clock
 buffers, most of them a leaf buffer in front of a single clock gate, and the
-clock network took 2.6 mW more on the workload (runs R24, R25 and the
+clock buffers took 2.6 mW more on the workload (runs R24, R25 and the
 trials of ``runs/release_1_2.rst``). Placement therefore leaves their clock
 pins on the group's tie net, and once the tree stands each goes onto the
 nearest leaf net of the plain ``clk`` that already clocks flops, where one
@@ -1121,8 +1121,8 @@ The spares move every cell that legalization moves around them, and repair
 and the tree then come out differently, so the two layouts differ by more
 than the spares alone. The spares' own share is the 85.9 um2, the 6.9 uW of
 leakage and 73 uW of internal power in the 64 clocked flops at SS (at the
-flow's default activity), against about 9 mW in the clock network on the
-workload. The spare flops arrive between 296 and 316 ps at SS, and the
+flow's default activity), against 10.2 mW in the clock network, buffers and
+gates, on the workload (R28). The spare flops arrive between 296 and 316 ps at SS, and the
 latest other sink at 315 ps, so they add about a picosecond to the skew; the
 rest of R28's skew is the SRAM clock pins' lead (the earliest sink is a field
 SRAM at 257 ps). The setup figure moved with the layout: R28's worst path

@@ -143,14 +143,15 @@ um2 of cells (0.73%), 6.9 uW of leakage at SS (0.3%), 64 more clock pins.
 R26 gave the spare flops to the tree builder as sinks. Sign-off passed, but
 the builder made 2,044 clock buffers for ``clk`` against 1,711 without
 spares, about 250 of them a leaf buffer in front of a single clock gate, and
-the clock network took 11.0 mW on the workload against 8.4 mW in release 1.1
+the clock buffers took 11.0 mW on the workload against 8.4 mW in release 1.1
 (total 112.6 mW). Two trials that stopped after the tree placed the cause:
 without the spare clock gates the builder made 2,010 buffers, without the
 spare flops 1,742. In R28 placement leaves the spare flops' clock pins on
 their group's tie net and the tree's finishing step hangs each on the
 nearest leaf of ``clk`` that clocks flops: 1,652 buffers from the builder,
 1,704 clock buffers in the final layout (1.1: 1,745), 8.96 mW in the clock
-network and 110.6 mW in all. The spare flops arrive at 296 to 316 ps at SS.
+buffers (10.2 mW with the clock gates, against 9.7 mW in 1.1) and 110.6 mW in
+all. The spare flops arrive at 296 to 316 ps at SS.
 
 R26 also failed the project's views check, on the APB interface: the check
 took one common offset between the models and flat timing over both
