@@ -409,8 +409,9 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.2 is signed off by R28 in the main build and by the release run
-R30 in a clean clone (``runs/release_1_2.rst``). Release 1.1 (commit 45ff189)
+Release 1.2 (commit 7bfb104) is signed off by the release run R30 in a clean
+clone, whose layout equals that of R28 in the main build
+(``runs/release_1_2.rst``). Release 1.1 (commit 45ff189)
 was signed off by R23, and release 1.0 (commit 1ba5869) by R17. The README holds the targets table; ``runs/`` holds the
 record of each run.
 

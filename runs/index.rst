@@ -295,6 +295,17 @@ Each run has its record beside this page.
      -
      -
      - ``picture_wait`` fails (40 and 264 cycles); ``release_1_2.rst``
+   * - R30
+     - 7bfb104
+     - clean clone, whole sign-off with ``--release``, proof, own checks
+     - +47.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 2 tracks
+     - 0
+     - 11,793
+     - 60,557
+     - Release 1.2; ``release_1_2.rst``
 
 RTL freeze
 ----------

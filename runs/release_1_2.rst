@@ -38,7 +38,7 @@ the release run in a clean clone.
      - a196a98
      - The bench of 1.2 on release 1.1's RTL (``rtl/`` of e0b5014)
    * - R30
-     - see below
+     - 7bfb104
      - Release run in a clean clone
 
 Sources
@@ -292,3 +292,41 @@ RTL), ``signoff run signoff/mvr.toml --only design,bench``::
    picture_wait: change 4 (16 to 8 block rows), 264 cycles from the last block to the next
 
 Every other run passed, ``workload`` at 8 cycles per block.
+
+R30
+---
+
+R30 cloned commit 7bfb104, the release, into an empty folder and ran ``make
+signoff SIGNOFF_ARGS=--release`` with an empty HOME (exit 0 after 2,155 s).
+It rebuilt the reference of release 1.0's pins from commit 1ba5869 (SHA-256
+``f44348af...``, as in the main build), implemented 1.2, and::
+
+   SIGNOFF PASS mvr: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   flow-equivalence-final: PASS, 2189 compare points proved in 16 s
+
+The final DEF is byte for byte that of R28 (``80d5e775...``), and every
+figure equals R28's. The project's checks all passed, with the figures of
+R28: scan shift through 16 chains, clock tree 316 ps and 59 ps at SS, clock-pin
+slew 66.2 ps, SLVT 0%, outline, pin edges and the views.
+
+CI (``.ci/run`` with an empty HOME, which runs ``make ci``) passed in a fresh
+clone of 7bfb104 in 624 s, beside R30. Its mutants check set mutant 19 aside
+by rule without proof, where R28 and R30 proved it equivalent; the scores
+were 100% either way.
+
+What went unchecked
+-------------------
+
+- ``lock`` did not apply in the clean clones, which stand outside the folder
+  of the locked files; R28 compared it.
+- Sign-off's DRC ran on 87 of 435 windows, LVS extracts no devices, the SRAM
+  views are typical only, and power leaves out glitches, as for 1.0 and 1.1.
+- ``rtl`` rests 17 of 55,475 compare points on random simulation; the proof
+  of the final netlist covers them.
+- No ECO was made with the spares; that they serve one rests on the plan's
+  reasoning and the hand-off list, not on a trial.
+- ``picture_wait`` covers 90-block-wide pictures of 8 and 16 block rows;
+  ``column_release`` checks early release only.
