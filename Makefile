@@ -6,6 +6,7 @@ CONFIG := signoff/mvr.toml
 # layout stages and the project's own checks
 include flow/flow.mk
 include flow/reference.mk
+include eco/eco.mk
 CHECKS_DEF ?= $(project)/build/flow/final/mvr.def
 CHECKS_SYNTH_NETLIST ?= $(project)/build/flow/synth/mvr.v
 include scripts/checks.mk
