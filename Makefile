@@ -28,6 +28,8 @@ lock:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
+ci-early: flow-early
+
 # A release from a clean checkout: the layout to GDS and its views, the whole sign-off, the final netlist's
 # equivalence with the RTL, and the checks that sign-off does not make.
 signoff: flow-final signoff-run
