@@ -25,10 +25,11 @@ $(handoff_dir)/mvr.lef: $(handoff_layout)
 $(handoff_dir)/mvr.v $(handoff_dir)/mvr_scan_chains.txt &: $(handoff_layout) $(project)/flow/scan_trace.tcl
 	$(call handoff,netlist,netlist)
 
-# spare cells, checked against the list that placement made
+# free spare cells, checked against the list that placement made and the list of those an ECO took
+handoff_spares_taken ?=
 $(results)/spares.txt: $(results)/3_5_place_dp.odb ;
-$(handoff_dir)/mvr_spares.csv: $(handoff_layout) $(results)/spares.txt
-	$(call handoff,spares,spares,HANDOFF_SPARES_PLACED=$(results)/spares.txt)
+$(handoff_dir)/mvr_spares.csv: $(handoff_layout) $(results)/spares.txt $(handoff_spares_taken)
+	$(call handoff,spares,spares,HANDOFF_SPARES_PLACED=$(results)/spares.txt HANDOFF_SPARES_TAKEN=$(handoff_spares_taken))
 
 # parasitics, then the constraints and timing models that read them
 # The extraction is the one that sign-off makes: OpenROAD's, from the DEF, with the kit's rules and the

@@ -201,8 +201,30 @@ switch $view {
     if {![dict size $made]} {
       error "no spare cells listed in $::env(HANDOFF_SPARES_PLACED)"
     }
+
+    # spares that an ECO took, empty before the first
+    set taken {}
+    if {[info exists ::env(HANDOFF_SPARES_TAKEN)] && $::env(HANDOFF_SPARES_TAKEN) ne ""} {
+      set file [open $::env(HANDOFF_SPARES_TAKEN)]
+      foreach line [split [read $file] \n] {
+        if {[llength $line] && ![string match #* $line]} {
+          lappend taken [lindex $line 0]
+        }
+      }
+      close $file
+      foreach name $taken {
+        if {![dict exists $made $name]} {
+          error "taken spare $name was never placed"
+        }
+      }
+    }
+
+    # A spare is free while every input but a clock pin is on its group's tie net and its output is
+    # open. The list holds the free ones and the tie cells, and the rest must be exactly the taken ones.
     set rows {}
     set faults {}
+    set busy {}
+    set left {}
     dict for {name master} $made {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
@@ -213,10 +235,47 @@ switch $view {
         lappend faults "$name is now [[$inst getMaster] getName], was $master"
         continue
       }
-      lassign [$inst getLocation] x y
       regexp {^spare_(.+)_[a-z]+[0-9]+$} $name -> group
-      lappend rows [format "%s,%s,%s,%.3f,%.3f,%s" $name $master $group \
+      lassign [$inst getLocation] x y
+      set row [format "%s,%s,%s,%.3f,%.3f,%s" $name $master $group \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+      if {[string match TIE* $master]} {
+        lappend rows $row
+        continue
+      }
+      set free 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL"} {
+            set free 0
+          }
+        } elseif {$pin ni {CLK}} {
+          if {$net eq "NULL" || [$net getName] ne "spare_${group}_tie"} {
+            set free 0
+          }
+        }
+      }
+      if {!$free} {
+        lappend busy $name
+        continue
+      }
+      dict incr left $group
+      lappend rows $row
+    }
+    foreach name $busy {
+      if {$name ni $taken} {
+        lappend faults "$name is in use but not listed as taken"
+      }
+    }
+    foreach name $taken {
+      if {$name ni $busy} {
+        lappend faults "$name is listed as taken but still free"
+      }
     }
     if {[llength $faults]} {
       error "spare cells changed after placement: [join [lrange $faults 0 9] {; }]"
@@ -225,6 +284,12 @@ switch $view {
     set file [open $out/mvr_spares.csv w]
     puts $file "name,master,group,x_um,y_um,orientation"
     puts $file [join $rows \n]
+    close $file
+    set file [open $out/mvr_spares_left.txt w]
+    puts $file "# free spare cells (tie cells aside) left in each group"
+    dict for {group count} $left {
+      puts $file "$group $count"
+    }
     close $file
   }
 

@@ -257,10 +257,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict incr on_chain $inst
   }
 }
+# A spare flop that no ECO has touched stands on no chain: its data and scan pins are on its group's
+# tie net and its output is open. Once taken, it must be on a chain like any other flop.
+proc untouched_spare {inst} {
+  if {![regexp {^spare_(.+)_sdff[0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {$net eq "NULL" || [$net getName] ne "spare_${group}_tie"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set plain 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master] && [dict exists $on_chain $inst] && [dict get $on_chain $inst] == 1} {
+    continue
+  }
+  if {![dict exists $on_chain $inst] && [untouched_spare $inst]} {
+    incr spares
     continue
   }
   if {[regexp {^(SDF|DFFH|DFFL)} $master]} {
@@ -275,7 +302,8 @@ if {$plain > 5} {
 }
 
 set report [open $::env(CHECK_REPORT) w]
-puts $report [format "utilization at the start %.1f%%, %d scan flops on %d chains" [expr {100 * $utilization}] [dict size $on_chain] $chains]
+puts $report [format "utilization at the start %.1f%%, %d scan flops on %d chains, %d untouched spare flops on none" \
+  [expr {100 * $utilization}] [dict size $on_chain] $chains $spares]
 foreach failure $failures {
   puts $report "FAIL $failure"
 }
