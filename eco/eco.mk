@@ -122,16 +122,17 @@ eco-floorplan-check: $(eco_final)/mvr.gds
 	  test $$status = 0 && echo "PASS eco-floorplan-check" || { echo "FAIL eco-floorplan-check"; exit 1; }
 
 # Equivalence of the ECO's final netlist with the patched RTL, passed only on a whole proof. The new
-# registers stand on spare flops under their spare names, so the proof starts from both resets.
+# registers stand on spare flops, which the netlist for the proof calls by the registers' names from
+# the patch record, so that the checker pairs them.
 eco_equivalence := $(eco_work)/equivalence
 .PHONY: eco-equivalence
 eco-equivalence: $(eco_final)/mvr.gds
 	@rm -rf $(eco_equivalence) && mkdir -p $(eco_equivalence)
-	@cd $(project) && NETLIST_DB=$(eco_final)/mvr.odb NETLIST_OUT=$(eco_equivalence)/mvr_noscan.v \
+	@cd $(project) && NETLIST_DB=$(eco_final)/mvr.odb NETLIST_OUT=$(eco_equivalence)/mvr_spares.v \
 	  $(PNR_EXE) -exit -threads $(FLOW_THREADS) flow/netlist_final.tcl > $(eco_equivalence)/netlist.log 2>&1 \
-	  && test -s $(eco_equivalence)/mvr_noscan.v \
-	  || { echo "eco-equivalence: FAIL, no netlist written from $(eco_final)/mvr.odb"; exit 1; }
-	@EQUIV_RESETS="rst_n presetn" $(call equivalence,$(eco_rtl),$(eco_equivalence)/mvr_noscan.v,$(eco_synth),$(eco_equivalence)/check,$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS)) \
+	  && $(PYTHON) eco/proof_names.py $(eco_equivalence)/mvr_spares.v $(eco_work)/patch.json $(eco_equivalence)/mvr_noscan.v \
+	  || { echo "eco-equivalence: FAIL, no netlist for the proof from $(eco_final)/mvr.odb"; exit 1; }
+	@$(call equivalence,$(eco_rtl),$(eco_equivalence)/mvr_noscan.v,$(eco_synth),$(eco_equivalence)/check,$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS)) \
 	  > $(eco_equivalence)/check.log 2>&1; status=$$?; outcome=$$(tail -1 $(eco_equivalence)/check.log); \
 	  case "$$status:$$outcome" in \
 	    "0:equivalence: PASS, "*) echo "eco-equivalence: $${outcome#equivalence: }" ;; \
