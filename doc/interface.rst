@@ -415,7 +415,11 @@ ring does not hold it complete (it was missing, or was released and
 overwritten). Otherwise it waits.
 
 A descriptor whose ``block_x`` is not below WIDTH, or whose ``block_y`` is
-not below HEIGHT, passes through unrefined with STATUS.ORDER_ERR set.
+not below HEIGHT, passes through unrefined with STATUS.POS_ERR set. It never
+sets ORDER_ERR, which firmware thus reads as a window stream that ran ahead
+of the descriptors, and POS_ERR as a decoder that sent a block outside the
+picture. (Up to release 1.2 such a descriptor set ORDER_ERR, and bit 3 of
+STATUS read 0.)
 
 A descriptor that steps back in the order (a z-scan source, for example) is
 therefore refined when its columns are still resident and passes through
@@ -469,7 +473,8 @@ writes. An access to an unlisted address completes with PSLVERR and no effect.
    * - 0x004
      - STATUS
      - W1C
-     - [0] ORDER_ERR, [1] PKT_DROP, [2] COL_SKIP; sticky, reset 0
+     - [0] ORDER_ERR, [1] PKT_DROP, [2] COL_SKIP, [3] POS_ERR; sticky,
+       reset 0
    * - 0x008
      - PIC_SIZE
      - RW, set

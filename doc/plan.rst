@@ -594,7 +594,9 @@ intake, which select their own set. The counts are two bits wide and compared
 modulo 4, since the commit count never leads a unit's count by more than two.
 The fill reports ``fill_taken[1:0]`` and pulses ``pkt_drop`` and ``col_skip``
 for one cycle to set the STATUS bits, and the intake reports
-``intake_taken[1:0]`` and pulses ``order_err``. The scaler reports, for each
+``intake_taken[1:0]`` and pulses ``order_err`` for a head inside the picture
+that it passes, or ``pos_err`` for one outside the picture (from release 1.3).
+The scaler reports, for each
 set, whether a block of that set is still before its factor lookup.
 
 Chain unit timing

@@ -14,7 +14,7 @@ eco_patches := $(project)/eco/rtl.patch $(wildcard $(project)/eco/bench.patch)
 # Each step runs again when the content of its inputs changes (the keys of flow/flow.mk).
 eco_tb := $(wildcard $(project)/tb/*)
 $(eval $(call key,eco_patched,$(eco_patches) $(RTL_FILES) $(eco_tb) $(wildcard $(project)/constraints/*.sdc)))
-$(eval $(call key,eco_synth,$(SYNTH_SCRIPT),eco_patched))
+$(eval $(call key,eco_synth,$(SYNTH_SCRIPT) eco/rtl.patch $(RTL_FILES) $(wildcard $(project)/constraints/*.sdc)))
 
 # patched copy of the sources
 $(eco_work)/patched.stamp: $(keys)/eco_patched
@@ -25,7 +25,8 @@ $(eco_work)/patched.stamp: $(keys)/eco_patched
 
 # Synthesis of the patched RTL with the settings of 1.2, run in the copy so that its constraints read
 # the copy's common file. It shows the cones that the change touches; the layout takes them on spares.
-$(eco_synth)/mvr.v: $(keys)/eco_synth $(eco_work)/patched.stamp
+# A change of the bench alone leaves it as it is.
+$(eco_synth)/mvr.v: $(keys)/eco_synth | $(eco_work)/patched.stamp
 	rm -rf $(eco_synth) && mkdir -p $(eco_synth)
 	cd $(eco_src) && $(call synthesize,$(eco_rtl),$(eco_src)/constraints/mvr_func.sdc,$(eco_synth),$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))
 
