@@ -12,3 +12,12 @@ if {[info commands all_fanin] eq "" && [info commands get_fanin] ne ""} {
 proc count_wiring_faults {} {
   check_wiring -verbose
 }
+
+# Keeps the wiring that the router adds to the given nets (database handles) on a range of layers, such
+# as M2-M5, as far as it can, while the wire that they already have elsewhere stays. OpenROAD has no
+# such command.
+proc route_nets_on_layers {nets layers} {
+  foreach net $nets {
+    set_net_routing -layers $layers [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+  }
+}
