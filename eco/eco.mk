@@ -91,8 +91,109 @@ $(eco_estimates) &: $(keys)/eco_functional_timing $(eco_work)/functional.odb $(e
 .PHONY: eco-functional
 eco-functional: $(eco_work)/functional_check.json $(eco_estimates)
 
-# final layout of the ECO, where its sign-off configuration reads it
+# Route, checks, timing and GDS of the metal-only change. The patch stage leaves in $(eco_work) the
+# patched database and its DEF (functional.odb, functional.def), the nets whose connections changed
+# (changed_nets.txt) and the spares that it took (taken_spares.txt).
+eco_route := $(eco_work)/route
+eco_timing := $(eco_work)/timing
 eco_final := $(eco_work)/final
+eco_inputs := $(addprefix $(eco_work)/,functional.odb functional.def changed_nets.txt taken_spares.txt)
+eco_tech_lef := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+eco_timing_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_$(1)_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The new wiring stays on M2 to M5, with pin access on M1. M6 to M9 and the vias V5 to V8 keep every
+# shape of release 1.2, as the sign-off configuration's frozen layers require.
+eco_route_layers := M2-M5
+eco_frozen_masks := M6,M7,M8,M9,V5,V6,V7,V8
+
+# Each step runs again when the content of its inputs changes. The route's key reads the patch stage's
+# files themselves, so they are brought up to date first.
+$(eval $(call key,eco_route,eco/route_held.tcl eco/route_finish.tcl eco/route_wires.tcl eco/route_splice.py eco/route_compare.py \
+  eco/route_check.tcl tools/pnr.tcl flow/route_layers.tcl flow/config.mk scripts/layout_read.tcl $(eco_inputs)))
+$(keys)/eco_route: $(eco_inputs)
+$(eval $(call key,eco_timing,eco/timing.tcl scripts/extract.tcl flow/config.mk,eco_route))
+$(eval $(call key,eco_gds,eco/route_gds.py,eco_timing))
+
+# Route of the changed nets alone, every other wire held, and the checks of that route: the spliced
+# DEF and the database agree, no opens or rule violations, the database reads back as written, and
+# only the changed and released nets differ from release 1.2, on the masks below M6.
+eco_route_env = PLATFORM_DIR=$(PLATFORM_DIR) SIGNAL_LAYERS=$(eco_route_layers) CLOCK_TRUNK_LAYERS=$(eco_route_layers) \
+  ROUTE_TOP_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(project)/flow/config.mk) \
+  PNR_TCL=$(PNR_TCL) ROUTE_DEF=$(eco_work)/functional.def ROUTE_ODB=$(eco_work)/functional.odb \
+  ROUTE_NETS=$(eco_work)/changed_nets.txt ROUTE_SPARES=$(eco_work)/taken_spares.txt ROUTE_DIR=$(eco_route)
+$(eco_route)/mvr.odb: $(keys)/eco_route $(eco_inputs) $(final)/mvr.gds
+	@echo "$(eco_start_sha256)  $(final)/mvr.def" | sha256sum --check --quiet \
+	  || { echo "eco-layout: $(final)/mvr.def is not the routed layout of release 1.2"; exit 1; }
+	rm -rf $(eco_route) && mkdir -p $(eco_route)
+	cd $(project) && $(eco_route_env) $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit eco/route_held.tcl > $(eco_route)/held.log 2>&1 \
+	  || { tail -3 $(eco_route)/held.log; exit 1; }
+	grep -E "^(taken spares|changed nets|held nets|violations left)" $(eco_route)/held.log
+	cd $(project) && $(eco_route_env) $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit eco/route_finish.tcl > $(eco_route)/finish.log 2>&1 \
+	  || { tail -3 $(eco_route)/finish.log; exit 1; }
+	cd $(project) && $(PYTHON) eco/route_splice.py $(eco_work)/functional.def $(eco_route)/held.def \
+	  $(eco_route)/spliced.def $(eco_work)/changed_nets.txt $(eco_route)/released_nets.txt
+	cmp $(eco_route)/spliced.def $(eco_route)/mvr.def
+	cd $(project) && $(eco_route_env) $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit eco/route_check.tcl > $(eco_route)/check.log 2>&1 \
+	  || { tail -3 $(eco_route)/check.log; exit 1; }
+	grep "^check:" $(eco_route)/check.log
+	cmp $(eco_route)/mvr.def $(eco_route)/readback.def
+	cd $(project) && $(PYTHON) eco/route_compare.py $(final)/mvr.def $(eco_route)/mvr.def $(eco_work)/changed_nets.txt \
+	  --released $(eco_route)/released_nets.txt --lef $(eco_tech_lef) --frozen $(eco_frozen_masks) \
+	  --json $(eco_route)/compare.json > $(eco_route)/compare.txt; status=$$?; cat $(eco_route)/compare.txt; exit $$status
+
+# timing of the routed ECO on sign-off's extraction of it, in both modes, with the patched constraints
+# and the hold margin of the flow
+eco_hold_margin := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(project)/flow/config.mk)
+$(eco_timing)/timing.txt: $(keys)/eco_timing $(eco_route)/mvr.odb $(eco_work)/patched.stamp
+	rm -rf $(eco_timing) && mkdir -p $(eco_timing)
+	cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(eco_route)/mvr.def SPEF_OUT=$(eco_timing)/mvr.spef \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit scripts/extract.tcl > $(eco_timing)/extract.log 2>&1 \
+	  || { tail -3 $(eco_timing)/extract.log; exit 1; }
+	for mode in func shift; do \
+	  cd $(eco_src) && PLATFORM_DIR=$(PLATFORM_DIR) ECO_DIR=$(eco_timing) ECO_MODE=$$mode HOLD_SLACK_MARGIN=$(eco_hold_margin) \
+	    SLOW_LIB_FILES="$(call eco_timing_libs,SS)" FAST_LIB_FILES="$(call eco_timing_libs,FF)" \
+	    ECO_ROUTED=$(eco_route)/mvr.odb ECO_SDC=$(eco_src)/constraints/mvr_$$mode.sdc ECO_SPEF=$(eco_timing)/mvr.spef \
+	    ECO_SPARES=$(eco_work)/taken_spares.txt \
+	    $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit $(project)/eco/timing.tcl > $(eco_timing)/timing_$$mode.log 2>&1 \
+	    || { cat $(eco_timing)/timing_$$mode.txt; tail -1 $(eco_timing)/timing_$$mode.log; exit 1; }; \
+	done
+	cat $(eco_timing)/timing_func.txt $(eco_timing)/timing_shift.txt > $@
+	cat $@
+
+.PHONY: eco-layout eco-check eco-final
+eco-layout: $(eco_route)/mvr.odb
+eco-check: $(eco_timing)/timing.txt
+eco-final: $(eco_final)/mvr.gds
+
+# final layout of the ECO: database, DEF, netlist and GDS where its sign-off configuration reads them
+# The GDS is streamed by the flow's own step in a variant of its own, whose technology file finds the
+# LEFs from the DEF's folder. It lands only once it holds every new wire and via.
+eco_variant := eco_1_3
+eco_variant_results := $(orfs_work)/results/asap7/mvr/$(eco_variant)
+$(eco_final)/mvr.gds: $(keys)/eco_gds $(eco_timing)/timing.txt
+	mkdir -p $(eco_variant_results) $(orfs_work)/logs/asap7/mvr/$(eco_variant) $(orfs_work)/reports/asap7/mvr/$(eco_variant)
+	rm -f $(eco_variant_results)/6_1_merged.gds $(eco_variant_results)/6_final.gds
+	cp $(eco_route)/mvr.odb $(eco_variant_results)/6_final.odb
+	cp $(eco_route)/mvr.def $(eco_variant_results)/6_final.def
+	$(orfs) FLOW_VARIANT=$(eco_variant) do-gds
+	cd $(project) && $(PYTHON) eco/route_gds.py $(eco_variant_results)/6_final.gds $(final)/mvr.gds $(eco_route)/compare.json \
+	  $(orfs_work)/objects/asap7/mvr/$(eco_variant)/klayout.lyt > $(eco_work)/gds_check.txt; \
+	  status=$$?; cat $(eco_work)/gds_check.txt; exit $$status
+	mkdir -p $(eco_final)
+	cp $(eco_route)/mvr.odb $(eco_final)/mvr.odb
+	cp $(eco_route)/mvr.def $(eco_final)/mvr.def
+	cp $(eco_route)/mvr.v $(eco_final)/mvr.v
+	cp $(eco_variant_results)/6_final.gds $(eco_final)/mvr.gds
+
+# Sign-off's DRC draws about a fifth of the die's windows. Each window that holds new wiring must be
+# drawn by one of the runs in ECO_DRC_RUNS, their --out folders, each run with a --seed of its own.
+ECO_DRC_RUNS ?= build/signoff/mvr_eco
+.PHONY: eco-drc-windows
+eco-drc-windows: $(eco_final)/mvr.gds
+	cd $(project) && $(PYTHON) eco/drc_windows.py $(eco_route)/compare.json $(eco_final)/mvr.gds \
+	  $(addsuffix /drc,$(ECO_DRC_RUNS)) --list $(eco_work)/drc_windows.txt
+
 
 # hand-off views of the ECO layout, made by the views' own rules with the ECO's folders; the spare list
 # holds the spares still free, checked against those the patch took
