@@ -34,12 +34,15 @@ $(eco_synth)/mvr.v: $(keys)/eco_synth | $(eco_work)/patched.stamp
 eco-patched: $(eco_work)/patched.stamp
 eco-synth: $(eco_synth)/mvr.v
 
-# The ECO starts from the routed layout of release 1.2, whose DEF must come out as released.
+# The ECO starts from the routed layout of release 1.2, whose DEF must come out as released. Its
+# folders are named here, since the views of the ECO layout are made with final set to the ECO's.
+eco_start := $(work)/final
+eco_start_views := $(work)/views
 eco_start_sha256 := 80d5e775f740c8329a8ae53d3440b2b6b7eb1737ee5d3487810ba9f9574104b9
 .PHONY: eco-start-check
-eco-start-check: $(final)/mvr.gds
-	@echo "$(eco_start_sha256)  $(final)/mvr.def" | sha256sum --check --quiet \
-	  || { echo "eco-start-check: FAIL, $(final)/mvr.def is not the routed layout of release 1.2"; exit 1; }
+eco-start-check: $(eco_start)/mvr.gds
+	@echo "$(eco_start_sha256)  $(eco_start)/mvr.def" | sha256sum --check --quiet \
+	  || { echo "eco-start-check: FAIL, $(eco_start)/mvr.def is not the routed layout of release 1.2"; exit 1; }
 	@echo "eco-start-check: the start is the routed layout of release 1.2"
 
 # The functional patch on spare cells. It is planned from the layout netlist and DEF of release 1.2
@@ -57,16 +60,16 @@ $(eval $(call key,eco_functional_timing,eco/functional_timing.tcl constraints/mv
 
 # changed registers, their logic on spare gates, spares chosen by place and output access, scan links
 $(eco_work)/edits.tcl $(eco_work)/patch.json $(eco_work)/patch.txt $(eco_work)/timing_pins.txt &: \
-    $(keys)/eco_plan $(eco_synth)/mvr.v $(final)/mvr.gds $(handoff_dir)/mvr_spares.csv
-	cd $(project) && $(PYTHON) eco/spare_patch.py plan $(eco_patch_args) --layout $(final)/mvr.v \
-	  --start-def $(final)/mvr.def --spares $(handoff_dir)/mvr_spares.csv --out $(eco_work) \
+    $(keys)/eco_plan $(eco_synth)/mvr.v $(eco_start)/mvr.gds $(eco_start_views)/mvr_spares.csv
+	cd $(project) && $(PYTHON) eco/spare_patch.py plan $(eco_patch_args) --layout $(eco_start)/mvr.v \
+	  --start-def $(eco_start)/mvr.def --spares $(eco_start_views)/mvr_spares.csv --out $(eco_work) \
 	  > $(eco_work)/plan.log 2>&1 || { tail -5 $(eco_work)/plan.log; exit 1; }
 	cat $(eco_work)/plan.log
 
 # the edits on a copy of the database, the nets that they change, the spares taken and the chains
 $(eco_work)/functional.odb $(eco_work)/functional.def $(eco_work)/functional.v $(eco_work)/changed_nets.txt \
     $(eco_work)/taken_spares.txt $(eco_work)/scan_chains.txt &: $(keys)/eco_functional $(eco_work)/edits.tcl
-	cd $(project) && ECO_DIR=$(eco_work) ECO_START=$(final)/mvr.odb ECO_EDITS=$(eco_work)/edits.tcl \
+	cd $(project) && ECO_DIR=$(eco_work) ECO_START=$(eco_start)/mvr.odb ECO_EDITS=$(eco_work)/edits.tcl \
 	  $(PNR_EXE) -no_init -threads 4 -exit eco/functional.tcl > $(eco_work)/functional.log 2>&1 \
 	  || { tail -5 $(eco_work)/functional.log; exit 1; }
 
@@ -83,7 +86,7 @@ eco_estimate = cd $(eco_src) && ECO_TIMING_DB=$(1) ECO_TIMING_SDC=$(eco_src)/con
 eco_estimates := $(addprefix $(eco_work)/estimate/,start_func.txt functional_func.txt functional_shift.txt)
 $(eco_estimates) &: $(keys)/eco_functional_timing $(eco_work)/functional.odb $(eco_work)/timing_pins.txt
 	mkdir -p $(eco_work)/estimate
-	$(call eco_estimate,$(final)/mvr.odb,func,$(eco_work)/estimate/start_func)
+	$(call eco_estimate,$(eco_start)/mvr.odb,func,$(eco_work)/estimate/start_func)
 	$(call eco_estimate,$(eco_work)/functional.odb,func,$(eco_work)/estimate/functional_func)
 	$(call eco_estimate,$(eco_work)/functional.odb,shift,$(eco_work)/estimate/functional_shift)
 	cat $(eco_estimates)
@@ -122,9 +125,9 @@ eco_route_env = PLATFORM_DIR=$(PLATFORM_DIR) SIGNAL_LAYERS=$(eco_route_layers) C
   ROUTE_TOP_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(project)/flow/config.mk) \
   PNR_TCL=$(PNR_TCL) ROUTE_DEF=$(eco_work)/functional.def ROUTE_ODB=$(eco_work)/functional.odb \
   ROUTE_NETS=$(eco_work)/changed_nets.txt ROUTE_SPARES=$(eco_work)/taken_spares.txt ROUTE_DIR=$(eco_route)
-$(eco_route)/mvr.odb: $(keys)/eco_route $(eco_inputs) $(final)/mvr.gds
-	@echo "$(eco_start_sha256)  $(final)/mvr.def" | sha256sum --check --quiet \
-	  || { echo "eco-layout: $(final)/mvr.def is not the routed layout of release 1.2"; exit 1; }
+$(eco_route)/mvr.odb: $(keys)/eco_route $(eco_inputs) $(eco_start)/mvr.gds
+	@echo "$(eco_start_sha256)  $(eco_start)/mvr.def" | sha256sum --check --quiet \
+	  || { echo "eco-layout: $(eco_start)/mvr.def is not the routed layout of release 1.2"; exit 1; }
 	rm -rf $(eco_route) && mkdir -p $(eco_route)
 	cd $(project) && $(eco_route_env) $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit eco/route_held.tcl > $(eco_route)/held.log 2>&1 \
 	  || { tail -3 $(eco_route)/held.log; exit 1; }
@@ -138,7 +141,7 @@ $(eco_route)/mvr.odb: $(keys)/eco_route $(eco_inputs) $(final)/mvr.gds
 	  || { tail -3 $(eco_route)/check.log; exit 1; }
 	grep "^check:" $(eco_route)/check.log
 	cmp $(eco_route)/mvr.def $(eco_route)/readback.def
-	cd $(project) && $(PYTHON) eco/route_compare.py $(final)/mvr.def $(eco_route)/mvr.def $(eco_work)/changed_nets.txt \
+	cd $(project) && $(PYTHON) eco/route_compare.py $(eco_start)/mvr.def $(eco_route)/mvr.def $(eco_work)/changed_nets.txt \
 	  --released $(eco_route)/released_nets.txt --lef $(eco_tech_lef) --frozen $(eco_frozen_masks) \
 	  --json $(eco_route)/compare.json > $(eco_route)/compare.txt; status=$$?; cat $(eco_route)/compare.txt; exit $$status
 
@@ -177,7 +180,7 @@ $(eco_final)/mvr.gds: $(keys)/eco_gds $(eco_timing)/timing.txt
 	cp $(eco_route)/mvr.odb $(eco_variant_results)/6_final.odb
 	cp $(eco_route)/mvr.def $(eco_variant_results)/6_final.def
 	$(orfs) FLOW_VARIANT=$(eco_variant) do-gds
-	cd $(project) && $(PYTHON) eco/route_gds.py $(eco_variant_results)/6_final.gds $(final)/mvr.gds $(eco_route)/compare.json \
+	cd $(project) && $(PYTHON) eco/route_gds.py $(eco_variant_results)/6_final.gds $(eco_start)/mvr.gds $(eco_route)/compare.json \
 	  $(orfs_work)/objects/asap7/mvr/$(eco_variant)/klayout.lyt > $(eco_work)/gds_check.txt; \
 	  status=$$?; cat $(eco_work)/gds_check.txt; exit $$status
 	mkdir -p $(eco_final)
@@ -201,12 +204,12 @@ eco_views := $(eco_work)/views
 .PHONY: eco-views
 eco-views: $(eco_final)/mvr.gds
 	$(MAKE) --no-print-directory flow-views final=$(eco_final) handoff_dir=$(eco_views) handoff_logs=$(eco_work)/handoff \
-	  handoff_spares_taken=$(eco_work)/taken_spares.txt
+	  handoff_spares_taken=$(eco_work)/taken_spares.txt -o $(eco_final)/mvr.gds
 
 # picture of the ECO layout for the documents, made as the picture of release 1.2
 .PHONY: eco-picture
 eco-picture: $(eco_final)/mvr.gds
-	$(MAKE) --no-print-directory $(eco_final)/mvr.png final=$(eco_final)
+	$(MAKE) --no-print-directory $(eco_final)/mvr.png final=$(eco_final) -o $(eco_final)/mvr.gds
 
 # sign-off of the ECO under its own configuration
 .PHONY: eco-signoff-run
