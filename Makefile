@@ -42,6 +42,7 @@ eco_checks := CHECKS_DEF=$(eco_final)/mvr.def CHECKS_SYNTH_NETLIST=$(eco_synth)/
   CHECKS_DESIGN=$(project)/eco/design.json VIEWS_DIR=$(eco_views)
 signoff: $(reference_def) flow-final eco-start-check eco-final eco-views eco-signoff-run
 	@status=0; $(MAKE) --no-print-directory checks $(eco_checks) || status=1; \
+	  $(MAKE) --no-print-directory eco-reset-x-layout || status=1; \
 	  $(MAKE) --no-print-directory eco-floorplan-check || status=1; \
 	  $(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
 

@@ -226,6 +226,12 @@ eco-floorplan-check: $(eco_final)/mvr.gds
 	  > $(eco_work)/reports/floorplan.log 2>&1; status=$$?; cat $(eco_work)/reports/floorplan.txt 2>/dev/null; \
 	  test $$status = 0 && echo "PASS eco-floorplan-check" || { echo "FAIL eco-floorplan-check"; exit 1; }
 
+# The four-state reset simulation of the own checks, on the ECO layout's netlist with its spares
+.PHONY: eco-reset-x-layout
+eco-reset-x-layout: $(eco_final)/mvr.gds
+	@$(MAKE) --no-print-directory -s -f scripts/checks.mk check-reset-x-netlist CHECKS_SYNTH_NETLIST=$(eco_final)/mvr.v \
+	  CHECKS_DESIGN=$(project)/eco/design.json checks_dir=$(eco_work)/checks
+
 # Equivalence of the ECO's final netlist with the patched RTL, passed only on a whole proof. The new
 # registers stand on spare flops, which the netlist for the proof calls by the registers' names from
 # the patch record, so that the checker pairs them.
