@@ -4,7 +4,9 @@ Novaculite-MVR design review
 The plan was reviewed from the requirements and the plan alone, by readers who
 had no part in it, who worked concrete cases through it and kept only the
 faults that they could show. DR1 to DR15 are that review's findings. A second
-review of the plan found DR16 to DR21, which the specification fixes. The
+review of the plan found DR16 to DR21, which the specification fixes.
+DR29 is the change of release 1.3, and DR30 to DR34 are the findings of the
+review of that job, made before it started. The
 last column names the testbench run (``+test=NAME``) or the sign-off check
 that covers each case.
 
@@ -263,3 +265,59 @@ that covers each case.
        it passed on 1.0 and on the patched RTL and failed on a copy that
        takes the response in the cycle the index loads. Sign-off's crossings
        check on the ECO layout
+   * - DR29
+     - STATUS.ORDER_ERR reported two faults: a descriptor outside the
+       picture, and a descriptor whose columns could no longer arrive.
+       Firmware could not tell a decoder's position fault from a window
+       stream that ran ahead
+     - Minor
+     - Release 1.3: a descriptor outside the picture sets the new sticky
+       bit STATUS.POS_ERR (bit 3), and ORDER_ERR keeps the order fault
+       alone. Made as a metal-only ECO on spare cells of 1.2
+     - ``pos_err`` (in the ``packet_faults`` run), which fails on 1.2's RTL
+       (run R31) and passes on the patched RTL; the final-netlist proof of
+       the ECO layout against the patched RTL
+   * - DR30
+     - Spare flops stand on no scan chain, so a flop that a metal-only ECO
+       takes could be left off the chains of a full-scan block, and the
+       chain list and patterns would miss it
+     - Minor
+     - The ECO stitches each new flop into a ``clk`` chain by metal, and the
+       floorplan and scan-target check lets only untouched spare flops stand
+       on no chain
+     - The floorplan check on the ECO layout in ``make signoff`` (seen
+       failing on a spare flop with its data pin cut) and the scan shift
+       simulation through every chain of the ECO layout
+   * - DR31
+     - Release 1.2 routed over the open outputs of its spares, so a taken
+       spare could have no free pin access under the held wiring
+     - Minor
+     - The patch takes a spare only where its output keeps a free access
+       point on M1, V1 and M2, and the route may release a held signal net
+       (never a clock net) that blocks a taken spare's pin, and lists it
+     - The patch plan (seen choosing another spare once a wire covered
+       every access point), and the route's check and compare (R33: no
+       violation, no net released)
+   * - DR32
+     - Sign-off's DRC draws 87 of the die's 435 windows, so ECO wiring could
+       lie in windows that no run checked
+     - Minor
+     - Further DRC runs with their own ``--seed``, until every window with
+       new wiring is drawn, checked by ``eco/drc_windows.py``
+     - Run R34
+   * - DR33
+     - Spares that the ECO took could stay in the views' spare list as free
+     - Minor
+     - The list holds only spares whose inputs are on their tie net and whose
+       output is open, and the spares in use must be exactly those that the
+       patch record lists as taken
+     - The views' spare step (seen failing on a free spare listed as taken)
+       on the ECO layout, R33
+   * - DR34
+     - ``picture_wait`` at the product's width of 480 blocks alone moves no
+       window slot, since 480 is 0 mod 16, so it would pass on an RTL that
+       still waits at a picture change
+     - Minor
+     - A 90-wide picture between the 480-wide ones moves the first slot
+     - ``picture_wait`` (in the ``basic`` run), which fails on 1.1's RTL
+       (R31: 40 cycles at the change from 90x8 to 480x8)
