@@ -211,6 +211,12 @@ eco-views: $(eco_final)/mvr.gds
 eco-picture: $(eco_final)/mvr.gds
 	$(MAKE) --no-print-directory $(eco_final)/mvr.png final=$(eco_final) -o $(eco_final)/mvr.gds
 
+# where the ECO lies: the spares taken and the wiring added and removed, over the die and its SRAMs
+$(eco_final)/eco_wiring.png: $(eco_final)/mvr.gds $(project)/eco/picture.py
+	cd $(project) && $(PYTHON) eco/picture.py $(eco_final)/mvr.def $(eco_route)/compare.json $(eco_work)/taken_spares.txt $@ \
+	  --lef $(PLATFORM_DIR)/lef/fakeram*.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_*.lef
+eco-picture: $(eco_final)/eco_wiring.png
+
 # sign-off of the ECO under its own configuration
 .PHONY: eco-signoff-run
 eco-signoff-run:
