@@ -1072,15 +1072,26 @@ of it. Their D input is tied, so they start no timing path and no repair
 touches them. They sit on no scan chain, with SI and SE tied low. The chains
 are stitched in global placement before the spares exist, and the reorder
 after the tree follows the stitched chains, so the spares never join one. An
-ECO that takes a spare flop puts it into a chain the way release 1.1 did,
-with its SE on ``scan_en`` and a buffer on each side.
+ECO that takes a spare flop puts it into the nearest ``clk`` chain by metal,
+between two flops on its own clock leaf and with their scan enable, so that
+scan hold needs no buffer (release 1.3 did so), or with a spare buffer on
+each side where the neighbours hang on other leaves.
 
 Each spare is named ``spare_<group>_<kind><n>``, for example
 ``spare_r1c2_nand0`` or ``spare_fill_fa2``. Grid groups are named by row and
 column (``r0c0`` in the south-west), added groups ``add0`` onwards, and unit
 groups after their unit. Placement writes the list of spares it made, and
 the hand-off views check every one of them against the final layout, by
-name and master, before they list the spares with their locations.
+name and master, before they list the spares that are still free (inputs on
+their tie net, output open) with their locations.
+
+Release 1.3 used 11 spares for its change of STATUS (DR29), from groups
+beside the intake and the register block: two flops, six gates (two AO22,
+three OAI22 and a NOR2), an inverter, and two buffers on the long outputs
+of the new flops (``runs/release_1_3.rst``). The
+patch takes a gate only where its output keeps a free access point under
+the routing of the layout, and it routes on M1 to M5 alone, so that the masks
+from M6 up stay as they are.
 
 What the spares cost was measured on two layouts of the same RTL and flow:
 R27, commit 815a8b4 built with its spare-cell step taken out, and R28, with
