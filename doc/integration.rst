@@ -11,13 +11,20 @@ figures below are in the Novaculite-MVR design plan.
 Placement
 ---------
 
-Release 1.2 is a new implementation of the macro on the floorplan of
-releases 1.0 and 1.1: its size, ports, pins, pin order and pin shapes are
-those of the abstract the chip already holds, and the LEF is unchanged in
-those. Every other view is new: placement, clock tree, scan chains, routing,
-timing models, parasitics and netlist. Test patterns made for the scan
-chains of 1.1 do not apply to 1.2, and must be generated again from the new
-chain list. APB timing is as in 1.1.
+Release 1.3 is a metal-only change of release 1.2. Every cell, filler and
+tap stands where 1.2 put it, so the base layers are those of 1.2, and only
+M1 to M5 and V1 to V4 change; M6 to M9 and V5 to V8 keep every shape of 1.2.
+Sign-off's ``frozen`` check compared the 1.3 layout with 1.2's rebuilt
+routed DEF and found no change in the base layers, the clock tree, the
+ports, pins, pin order and outline, or those eight masks. The LEF abstract
+that 1.3's views write is byte for byte 1.2's, so the chip keeps 1.2's
+abstract. The netlist, timing models, parasitics, scan chain list and spare
+list are new (see Hand-off views), and so is STATUS bit 3 (see Firmware).
+Test patterns made for 1.2's scan chains no longer apply (see Scan).
+
+Release 1.2 was a new implementation of the macro on the floorplan of
+releases 1.0 and 1.1, with their size, ports, pins, pin order and pin
+shapes. APB timing is as in 1.1.
 
 The macro is 281.34 x 140.67 um and is placed upright (R0), with the
 descriptor pins facing north. The pin edges and the direction of each pin
@@ -210,8 +217,13 @@ For every later picture:
 The window stream is held off at the start of each picture until its set is
 committed, and the intake waits likewise, so a late commit stalls the
 macro but loses nothing. A write to a set register, or to CTRL.COMMIT, while
-COMMIT reads 1 completes with PSLVERR and no effect. STATUS holds three sticky
-error bits (ORDER_ERR, PKT_DROP, COL_SKIP), cleared by writing 1. An APB
+COMMIT reads 1 completes with PSLVERR and no effect. STATUS holds four sticky
+error bits (ORDER_ERR, PKT_DROP, COL_SKIP and, from release 1.3, POS_ERR in
+bit 3), each cleared by writing 1 to it. POS_ERR reports a descriptor whose
+block lies outside the picture (a decoder fault), which up to release 1.2
+set ORDER_ERR and read 0 in bit 3; ORDER_ERR now reports only a descriptor
+whose columns could no longer arrive (a window stream that ran ahead).
+Firmware that tested ORDER_ERR for both must test bit 3 as well. An APB
 access takes several ``pclk`` cycles, because it is carried into the core
 domain by a handshake. In release 1.1 the core takes one cycle more for each
 access than in 1.0, since a factor read now takes its entry index into a core
@@ -263,9 +275,11 @@ clock ports run at 10 ns. In functional operation both are 0. Clock gates take
 ``scan_en`` as their test enable, so every gated flop shifts. The chains are
 inserted by the layout flow. ``mvr_scan_chains.txt`` in the views lists each
 chain (ports, clock, length and whether it inverts) and every cell in shift
-order with its polarity, for pattern generation. The chains of release 1.2
-are stitched anew by the layout, so their order, lengths and polarities
-differ from those of 1.1, and 1.1's patterns no longer apply. Scan flops shift out of their
+order with its polarity, for pattern generation. Release 1.3 put its two new
+flops into chains 6 and 9 (each after a flop on the same clock leaf), which
+grew from 1,197 to 1,198 cells and no longer invert, so 1.2's patterns no
+longer apply and must be generated again from 1.3's chain list. The other 14
+chains are as in 1.2. Scan flops shift out of their
 inverting output, so a chain inverts where its count of inversions is odd;
 the file gives the result for each chain.
 
@@ -281,11 +295,17 @@ Spare cells
 -----------
 
 The layout holds 608 spare cells in 32 groups for metal-only changes after
-tape-out: scan flops, clock gates, buffers, inverters, NAND, NOR, AOI22,
-OAI22, AO22 (a multiplexer with an inverter on its select), XOR and full
+tape-out, of which release 1.3 uses 11 (two scan flops, two AO22, three
+OAI22, one NOR2, one inverter and two buffers, from groups r1c5, r2c5, r3c3,
+r3c4 and chain). The groups hold scan flops, clock gates, buffers,
+inverters, NAND, NOR, AOI22, OAI22, AO22 (a multiplexer with an inverter on its select), XOR and full
 adders, with a tie cell in each group. Every logic cell of the macro has a
-group within 30 um. ``mvr_spares.csv`` in the views lists each spare with its
-name, master, group, location (lower-left corner, um) and orientation. The
+group within 30 um. ``mvr_spares.csv`` in the views lists each spare that is
+still free (inputs on its group's tie net, output open), and the tie cells,
+with name, master, group, location (lower-left corner, um) and orientation;
+the build checks that the spares in use are exactly those that the ECO's
+record lists. ``mvr_spares_left.txt`` gives the count left in each group:
+597 in all, 15 or 16 in the five groups that 1.3 used. The
 names follow ``spare_<group>_<kind><n>``.
 
 Spare gates have every input tied low to the tie cell of their group and
@@ -349,10 +369,13 @@ an estimate.
 Hand-off views
 --------------
 
-``make signoff`` builds the views of release 1.2 into ``build/flow/views``.
-The release views come from run R30, ``make signoff`` in a clean clone of
-release 1.2. None of them is kept in the repository. The LEF's size, pins and
-pin shapes are those of releases 1.0 and 1.1; every other view is new.
+``make signoff`` builds the views of release 1.3 into
+``build/flow/eco_1_3/views`` (and those of 1.2 into ``build/flow/views``).
+The release views come from run R35, ``make signoff`` in a clean clone of
+release 1.3. None of them is kept in the repository. The LEF is byte for
+byte 1.2's, whose size, pins and pin shapes are those of releases 1.0 and
+1.1. The GDS, netlist, chain list, spare list, SPEF, Liberty and SDC are
+1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +397,10 @@ pin shapes are those of releases 1.0 and 1.1; every other view is new.
    * - ``mvr.v``, ``mvr_scan_chains.txt``
      - Scan-inserted netlist without taps, fill and decap cells, and the
        chains traced in the routed layout
-   * - ``mvr_spares.csv``
-     - The spare cells, checked against the list that placement made
+   * - ``mvr_spares.csv``, ``mvr_spares_left.txt``
+     - The free spare cells and the tie cells, checked against the list that
+       placement made and the ECO's list of spares taken, and the count left
+       in each group
    * - ``mvr_ss.spef``, ``mvr_ff.spef``
      - Parasitics extracted as sign-off extracts them (the kit's rules and
        the platform's cut resistances). The kit has one set of rules, so
@@ -396,7 +421,8 @@ with flat timing of the netlist and SPEF, setup at SS and hold at FF. On the
 layout of release 1.2 (R28) the models show at most 0.8 ps less slack than
 flat timing (setup at SS) and 1.1 ps more (hold at FF) once a common offset
 is taken out for each clock: 9.0 ps for ``clk`` and 7.8 ps for ``pclk`` at
-SS, -3.8 ps and -3.3 ps at FF. That offset moves every input of its clock
+SS, -3.8 ps and -3.3 ps at FF. The views of release 1.3 (R33) gave the same
+figures. That offset moves every input of its clock
 one way and every output the other: the model counts the budgets from its
 clock pin, and the flat timing from the register nearest the mean clock
 arrival. Treat the models' arcs like those of any cell, derates included.
@@ -409,43 +435,50 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.2 (commit 7bfb104) is signed off by the release run R30 in a clean
-clone, whose layout equals that of R28 in the main build
-(``runs/release_1_2.rst``). Release 1.1 (commit 45ff189)
-was signed off by R23, and release 1.0 (commit 1ba5869) by R17. The README holds the targets table; ``runs/`` holds the
+Release 1.3 (commit cbbe1e2) is signed off by the release run R35 in a clean
+clone, whose ECO layout equals that of R33 in the main build
+(``runs/release_1_3.rst``). Release 1.2 (commit 7bfb104) was signed off by
+R30, release 1.1 (commit 45ff189) by R23, and release 1.0 (commit 1ba5869)
+by R17. The README holds the targets table; ``runs/`` holds the
 record of each run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 14 14 16
+   :widths: 28 20 13 13 13 13
 
    * - Figure
      - Target
      - 1.0 (R17)
      - 1.1 (R23)
      - 1.2 (R28)
+     - 1.3 (R33)
    * - Setup slack, ``func`` at SS
      - at least 0
      - +54.9 ps
      - +54.9 ps
      - +47.6 ps
+     - +46.8 ps
    * - Hold slack, ``func`` and ``shift`` at FF
      - at least 0
      - +5.0 ps
      - +4.6 ps
+     - +8.5 ps
      - +8.5 ps
    * - Setup slack, ``shift`` at SS
      - at least 0
      - +155.6 ps
      - +237.3 ps
      - +226.4 ps
+     - +226.7 ps
    * - Clock insertion and skew at SS
      - at most 350 ps and 80 ps
      - 334 ps and 49 ps
      - 334 ps and 49 ps
      - 316 ps and 59 ps
+     - 316 ps and 59 ps
    * - Cycles per block on the workload
      - at most 8
+     - 8.0
      - 8.0
      - 8.0
      - 8.0
@@ -454,19 +487,23 @@ record of each run.
      - 1.40%
      - 1.40% (9.8 mV, VSS; VDD 1.38%)
      - 1.60% (11.2 mV, VSS)
+     - 1.60% (11.2 mV, VSS)
    * - Power on the workload, TT
      - recorded
      - 109.8 mW
      - 109.8 mW
+     - 110.6 mW
      - 110.6 mW
    * - Cells after synthesis
      - about 50,000
      - 46,470
      - 46,401
      - 46,898
+     - 46,697 (patched RTL; the layout keeps 1.2's cells)
    * - DRC, LVS, routing
      - clean
      - clean
+     - clean (with the scope below)
      - clean (with the scope below)
      - clean (with the scope below)
 
@@ -476,9 +513,10 @@ Known weaknesses
 - The SRAMs are the kit's fakeram abstracts with typical-only timing and
   estimated power. Every figure on a path through a macro is an estimate.
 - Hold at FF is met by +8.5 ps in the worst case, on a scan path.
-- DRC ran on 87 of the die's 435 windows of 10 um, and ASAP7 has no LVS
-  deck: metal and vias were traced to the cells' pins, and no device was
-  extracted.
+- DRC ran on 87 of the die's 435 windows of 10 um in each sign-off run. For
+  release 1.3 six draws together covered every one of the 43 windows that
+  hold the ECO's wiring (R33 and R34). ASAP7 has no LVS deck: metal and vias
+  were traced to the cells' pins, and no device was extracted.
 - Power leaves out glitches.
 - ``pix_tvalid`` and ``pix_tlast`` reach the ready flop of the window fill
   through three gates in the final netlist (DR26), since ``pix_tready`` must fall in the cycle after
@@ -487,4 +525,4 @@ Known weaknesses
   netlist and the shift SDC.
 - A spare clock gate has its clock pin tied and must be hung on a leaf net of
   the tree by the ECO that uses it; the tree has 34 ps of its 350 ps
-  insertion left at SS (R28).
+  insertion left at SS (R28 and R33). 597 spares are left after release 1.3.

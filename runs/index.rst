@@ -306,6 +306,61 @@ Each run has its record beside this page.
      - 11,793
      - 60,557
      - Release 1.2; ``release_1_2.rst``
+   * - R31
+     - 5689ce6
+     - bench of 1.3 on 1.2's and 1.1's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Test first: ``pos_err`` and ``picture_wait`` fail; ``release_1_3.rst``
+   * - R32
+     - afaf85f
+     - ECO route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - M6, M7, V5 and V6 changed: compare failed; ``release_1_3.rst``
+   * - R33
+     - 155d7b7
+     - ECO layout, whole sign-off with ``--record``, proof, own checks
+     - +46.8 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0
+     - 11,793
+     - 60,557
+     - Release 1.3's layout; ``release_1_3.rst``
+   * - R34
+     - 5689ce6
+     - sign-off's DRC, seeds 12, 23, 30, 1, 35
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Every window with ECO wiring drawn; ``release_1_3.rst``
+   * - R35
+     - cbbe1e2
+     - clean clone, whole sign-off with ``--release``, proof, own checks
+     - +46.8 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     -
+     - 0
+     - 11,793
+     - 60,557
+     - Release 1.3; ``release_1_3.rst``
 
 RTL freeze
 ----------
