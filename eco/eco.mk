@@ -199,12 +199,16 @@ eco-drc-windows: $(eco_final)/mvr.gds
 
 
 # hand-off views of the ECO layout, made by the views' own rules with the ECO's folders; the spare list
-# holds the spares still free, checked against those the patch took
+# holds the spares still free, checked against those the patch took, and a metal-only change keeps the
+# chip's abstract
 eco_views := $(eco_work)/views
 .PHONY: eco-views
-eco-views: $(eco_final)/mvr.gds
+eco-views: $(eco_final)/mvr.gds $(eco_start_views)/mvr.lef
 	$(MAKE) --no-print-directory flow-views final=$(eco_final) handoff_dir=$(eco_views) handoff_logs=$(eco_work)/handoff \
 	  handoff_spares_taken=$(eco_work)/taken_spares.txt -o $(eco_final)/mvr.gds
+	@cmp -s $(eco_views)/mvr.lef $(eco_start_views)/mvr.lef \
+	  && echo "eco-views: the LEF abstract is byte for byte that of release 1.2" \
+	  || { echo "eco-views: FAIL, the LEF abstract differs from that of release 1.2"; exit 1; }
 
 # picture of the ECO layout for the documents, made as the picture of release 1.2
 .PHONY: eco-picture
