@@ -17,8 +17,9 @@ M1 to M5 and V1 to V4 change; M6 to M9 and V5 to V8 keep every shape of 1.2.
 Sign-off's ``frozen`` check compared the 1.3 layout with 1.2's rebuilt
 routed DEF and found no change in the base layers, the clock tree, the
 ports, pins, pin order and outline, or those eight masks. The LEF abstract
-that 1.3's views write is byte for byte 1.2's, so the chip keeps 1.2's
-abstract. The netlist, timing models, parasitics, scan chain list and spare
+that 1.3's views write is byte for byte 1.2's (compared by hand in R33 and
+R35, and by ``make eco-views`` itself from commit 7497c7d on), so the chip keeps
+1.2's abstract. The netlist, timing models, parasitics, scan chain list and spare
 list are new (see Hand-off views), and so is STATUS bit 3 (see Firmware).
 Test patterns made for 1.2's scan chains no longer apply (see Scan).
 
