@@ -217,6 +217,15 @@ a NOR and an inverter in place of one AOI22. In R33 the route gave:
    * - Wire length
      - 667,705 um (1.2: 667,208)
 
+The 31 nets are 15 nets of 1.2 that gained or lost a pin (``_005592_`` and
+``_005990_``, the scan links cut for the new flops; ``_010149_``,
+``_022239_``, ``_022527_``, ``_023130_``, ``_023131_``, ``_040686_``,
+``_043000_``, ``net5224``, ``net5345`` and ``net5358``, the patch's inputs;
+``net6325`` and ``net6917``, the scan enables; and ``_043001_``, the old
+data net of ``response_data[3]``, now gone), the 11 output nets of the
+taken spares, and the tie nets of the five groups, which lost the pins that
+the patch took.
+
 Masks, counting a via on its cut and on both metals:
 
 .. list-table::
