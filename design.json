@@ -67,7 +67,7 @@
       "+test=core_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=zscan",
-      "+test=packet_faults",
+      "+test=packet_faults,pos_err",
       "+test=edges,column_release",
       "+test=pictures,factor_reads",
       "+test=random +seed=1",

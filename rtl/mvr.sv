@@ -117,6 +117,7 @@ module mvr (
 
   logic            enable;
   logic            order_err;
+  logic            pos_err;
   logic            pkt_drop;
   logic            col_skip;
   logic [1:0]      commit_count;
@@ -146,6 +147,7 @@ module mvr (
     .response_error  (response_error),
     .enable          (enable),
     .order_err       (order_err),
+    .pos_err         (pos_err),
     .pkt_drop        (pkt_drop),
     .col_skip        (col_skip),
     .commit_count    (commit_count),
@@ -189,6 +191,7 @@ module mvr (
     .pic_height     (pic_height),
     .max_hops       (max_hops),
     .order_err      (order_err),
+    .pos_err        (pos_err),
     .query_pic      (query_pic),
     .query_first    (query_first),
     .query_last     (query_last),

@@ -26,6 +26,7 @@ module mvr_desc_in
   input  logic [1:0][8:0]  pic_height,
   input  logic [1:0][1:0]  max_hops,
   output logic             order_err,
+  output logic             pos_err,
 
   // fill
   output logic [1:0]       query_pic,
@@ -350,11 +351,15 @@ module mvr_desc_in
   assign pass = decide & (!head_in_picture | ((settle == 2'd3) & query_gone & !query_resident));
   assign leave = admit | pass;
 
+  // A head outside the picture is a position fault; a head inside it that is
+  // passed is an order fault.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_err <= 1'b0;
+      pos_err <= 1'b0;
     end else begin
-      order_err <= pass;
+      order_err <= pass & head_in_picture;
+      pos_err <= pass & !head_in_picture;
     end
   end
 

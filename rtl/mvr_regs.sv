@@ -24,6 +24,7 @@ module mvr_regs (
   // control and status
   output logic        enable,
   input  logic        order_err,
+  input  logic        pos_err,
   input  logic        pkt_drop,
   input  logic        col_skip,
 
@@ -130,7 +131,7 @@ module mvr_regs (
   assign commit = write_ok & is_ctrl & request_data[1];
 
   // control, commits and status
-  logic [2:0] status;
+  logic [3:0] status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,9 +152,10 @@ module mvr_regs (
   // A new event wins over a clear in the same cycle, so none is lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= 3'd0;
+      status <= 4'd0;
     end else begin
-      status <= (status & ~((write_ok & is_status) ? request_data[2:0] : 3'd0)) | {col_skip, pkt_drop, order_err};
+      status <= (status & ~((write_ok & is_status) ? request_data[3:0] : 4'd0))
+              | {pos_err, col_skip, pkt_drop, order_err};
     end
   end
 
@@ -210,7 +212,7 @@ module mvr_regs (
       read_data[1:0] = {!write_free, enable};
     end
     if (is_status) begin
-      read_data[2:0] = status;
+      read_data[3:0] = status;
     end
     if (is_pic_size) begin
       read_data[8:0] = pic_width[write_set];

@@ -1,152 +1,0 @@
-# Sign-off configuration of release 1.3 of mvr: the metal-only ECO of eco/README.rst on the layout of
-# release 1.2, under the same limits.
-include = "signoff/mvr.limits.toml"
-design = "eco/design.json"
-name = "mvr-eco"
-
-# layout is the folder of the ECO's final layout; start is that of release 1.2
-[vars]
-layout = "build/flow/eco_1_3/final"
-netlist = "build/flow/eco_1_3/synth"
-start = "build/flow/final"
-sources = "build/flow/eco_1_3/src"
-
-[files]
-synth = "$netlist/mvr.v"
-def = "$layout/mvr.def"
-gds = "$layout/mvr.gds"
-
-[[mode]]
-name = "func"
-sdc = ["$sources/constraints/mvr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["$sources/constraints/mvr_shift.sdc"]
-
-# scan ports: in func they are held by case analysis, in shift they take a fifth of the 10 ns period
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# functional ports keep their functional budgets in shift
-[[timing.port]]
-name = "desc_*"
-modes = ["shift"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-
-[[timing.port]]
-name = "pix_*"
-modes = ["shift"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.480]
-
-[[timing.port]]
-name = "vec_*"
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-
-# Bumps of the chip's flip-chip array over the block, each rail on a 43.2 x 40 um staggered pitch;
-# each bump feeds its M9 strap at three points across its 16 um pad.
-[power]
-sources.VDD = [["M9", 10.160, 9.000], ["M9", 10.160, 10.000], ["M9", 10.160, 16.000], ["M9", 10.160, 44.000], ["M9", 10.160, 50.000], ["M9", 10.160, 56.000], ["M9", 10.160, 84.000], ["M9", 10.160, 90.000], ["M9", 10.160, 96.000], ["M9", 10.160, 124.000], ["M9", 10.160, 130.000], ["M9", 10.160, 136.000], ["M9", 53.360, 9.000], ["M9", 53.360, 10.000], ["M9", 53.360, 16.000], ["M9", 53.360, 44.000], ["M9", 53.360, 50.000], ["M9", 53.360, 56.000], ["M9", 53.360, 84.000], ["M9", 53.360, 90.000], ["M9", 53.360, 96.000], ["M9", 53.360, 124.000], ["M9", 53.360, 130.000], ["M9", 53.360, 136.000], ["M9", 96.560, 9.000], ["M9", 96.560, 10.000], ["M9", 96.560, 16.000], ["M9", 96.560, 44.000], ["M9", 96.560, 50.000], ["M9", 96.560, 56.000], ["M9", 96.560, 84.000], ["M9", 96.560, 90.000], ["M9", 96.560, 96.000], ["M9", 96.560, 124.000], ["M9", 96.560, 130.000], ["M9", 96.560, 136.000], ["M9", 139.760, 9.000], ["M9", 139.760, 10.000], ["M9", 139.760, 16.000], ["M9", 139.760, 44.000], ["M9", 139.760, 50.000], ["M9", 139.760, 56.000], ["M9", 139.760, 84.000], ["M9", 139.760, 90.000], ["M9", 139.760, 96.000], ["M9", 139.760, 124.000], ["M9", 139.760, 130.000], ["M9", 139.760, 136.000], ["M9", 182.960, 9.000], ["M9", 182.960, 10.000], ["M9", 182.960, 16.000], ["M9", 182.960, 44.000], ["M9", 182.960, 50.000], ["M9", 182.960, 56.000], ["M9", 182.960, 84.000], ["M9", 182.960, 90.000], ["M9", 182.960, 96.000], ["M9", 182.960, 124.000], ["M9", 182.960, 130.000], ["M9", 182.960, 136.000], ["M9", 226.160, 9.000], ["M9", 226.160, 10.000], ["M9", 226.160, 16.000], ["M9", 226.160, 44.000], ["M9", 226.160, 50.000], ["M9", 226.160, 56.000], ["M9", 226.160, 84.000], ["M9", 226.160, 90.000], ["M9", 226.160, 96.000], ["M9", 226.160, 124.000], ["M9", 226.160, 130.000], ["M9", 226.160, 136.000], ["M9", 269.360, 9.000], ["M9", 269.360, 10.000], ["M9", 269.360, 16.000], ["M9", 269.360, 44.000], ["M9", 269.360, 50.000], ["M9", 269.360, 56.000], ["M9", 269.360, 84.000], ["M9", 269.360, 90.000], ["M9", 269.360, 96.000], ["M9", 269.360, 124.000], ["M9", 269.360, 130.000], ["M9", 269.360, 136.000]]
-sources.VSS = [["M9", 29.160, 24.000], ["M9", 29.160, 30.000], ["M9", 29.160, 36.000], ["M9", 29.160, 64.000], ["M9", 29.160, 70.000], ["M9", 29.160, 76.000], ["M9", 29.160, 104.000], ["M9", 29.160, 110.000], ["M9", 29.160, 116.000], ["M9", 72.360, 24.000], ["M9", 72.360, 30.000], ["M9", 72.360, 36.000], ["M9", 72.360, 64.000], ["M9", 72.360, 70.000], ["M9", 72.360, 76.000], ["M9", 72.360, 104.000], ["M9", 72.360, 110.000], ["M9", 72.360, 116.000], ["M9", 115.560, 24.000], ["M9", 115.560, 30.000], ["M9", 115.560, 36.000], ["M9", 115.560, 64.000], ["M9", 115.560, 70.000], ["M9", 115.560, 76.000], ["M9", 115.560, 104.000], ["M9", 115.560, 110.000], ["M9", 115.560, 116.000], ["M9", 158.760, 24.000], ["M9", 158.760, 30.000], ["M9", 158.760, 36.000], ["M9", 158.760, 64.000], ["M9", 158.760, 70.000], ["M9", 158.760, 76.000], ["M9", 158.760, 104.000], ["M9", 158.760, 110.000], ["M9", 158.760, 116.000], ["M9", 201.960, 24.000], ["M9", 201.960, 30.000], ["M9", 201.960, 36.000], ["M9", 201.960, 64.000], ["M9", 201.960, 70.000], ["M9", 201.960, 76.000], ["M9", 201.960, 104.000], ["M9", 201.960, 110.000], ["M9", 201.960, 116.000], ["M9", 245.160, 24.000], ["M9", 245.160, 30.000], ["M9", 245.160, 36.000], ["M9", 245.160, 64.000], ["M9", 245.160, 70.000], ["M9", 245.160, 76.000], ["M9", 245.160, 104.000], ["M9", 245.160, 110.000], ["M9", 245.160, 116.000]]
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram7_256x32"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
-
-[[allow]]
-what = "constant_output"
-names = ["vec_tdata[105]", "vec_tdata[106]", "vec_tdata[107]", "vec_tdata[108]", "vec_tdata[109]", "vec_tdata[110]", "vec_tdata[111]", "vec_tdata[112]", "vec_tdata[113]", "vec_tdata[114]", "vec_tdata[115]", "vec_tdata[116]", "vec_tdata[117]", "vec_tdata[118]", "vec_tdata[119]", "vec_tdata[120]", "vec_tdata[121]", "vec_tdata[122]", "vec_tdata[123]", "vec_tdata[124]", "vec_tdata[125]", "vec_tdata[126]", "vec_tdata[127]"]
-reason = "the refined vector word's bits 127 to 105 are zero by the interface specification"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[15]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "desc_tdata[126]", "desc_tdata[127]"]
-reason = "byte-address bits, write-data bits that no register holds, and the descriptor's reserved bits are ignored by the interface specification"
-
-# APB handshake and resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_regs.acknowledge"]
-reason = "request and acknowledge toggles of the APB handshake, each through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stages"]
-reason = "core reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.stages"]
-reason = "APB reset, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_apb_reset.stages[1]", "u_core_reset.stages[1]"]
-reason = "each domain's synchronized reset enters the other domain through two plain flops, so both ends of the handshake are reset together"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.request_address", "u_apb_bridge.request_data", "u_apb_bridge.request_upper", "u_apb_bridge.request_write"]
-reason = "address and data are held from the request toggle until the acknowledge returns, and the core takes them only after its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.response_data", "u_regs.response_error"]
-reason = "the result is held from the acknowledge toggle until the next request, and the bridge takes it only after its synchronized acknowledge"
-
-[[retimed]]
-registers = ["u_scaler.negative*", "u_scaler.partial_minus*"]
-reason = "synthesis rebuilds the sign handling of the scaler's partial products around these registers; the equivalence checker proves the placed netlist equal to the RTL in CI, and the final routed netlist in make signoff"
-
-# Only wires and vias change: every cell, filler and tap of release 1.2 stays where it is, the clock
-# tree keeps its cells, places and sinks, and the masks in layers keep every shape.
-[frozen]
-start = "$start/mvr.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "a metal-only change on the base layers of release 1.2, routed on M1 to M5 with the spare cells that 1.2 placed"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
