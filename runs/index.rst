@@ -361,6 +361,17 @@ Each run has its record beside this page.
      - 11,793
      - 60,557
      - Release 1.3; ``release_1_3.rst``
+   * - R36
+     - ee62da9
+     - 1.3's start layout timed at 800 ps, nothing else changed
+     - -41.4
+     - -1,353.1
+     - no failing endpoint
+     -
+     -
+     - 11,793
+     - 60,557
+     - Where 800 ps fails; ``release_1_4.rst``
 
 RTL freeze
 ----------

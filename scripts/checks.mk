@@ -132,6 +132,20 @@ check-outline:
 check-pins:
 	@$(call layout_check,pin-edges,check_pins.tcl)
 
+# Grade timing report (not a check): failing endpoints by unit, each unit's worst path and both cycles of
+# the hop, setup at SS and hold at FF in func, from GRADE_SPEF (default: the extraction above).
+GRADE_SPEF ?= $(clock_dir)/mvr.spef
+GRADE_OUT ?= $(checks_dir)/grade
+.PHONY: timing-grade
+timing-grade: $(if $(filter $(clock_dir)/mvr.spef,$(GRADE_SPEF)),$(clock_dir)/mvr.spef)
+	@mkdir -p $(GRADE_OUT)
+	@cd $(checks_project) && for corner in SS FF; do \
+	  LAYOUT_DEF=$(CHECKS_DEF) GRADE_SPEF=$(GRADE_SPEF) GRADE_OUT=$(GRADE_OUT) GRADE_CORNER=$$corner GRADE_SDC=constraints/mvr_func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads 4 -exit scripts/timing_grade.tcl > $(GRADE_OUT)/$$corner.log 2>&1 \
+	    || { echo "timing-grade: the $$corner session stopped, see $(GRADE_OUT)/$$corner.log"; exit 1; }; \
+	done
+	@cat $(GRADE_OUT)/histogram_SS.txt; grep -h '^===\|mean clock' $(GRADE_OUT)/hop_SS.txt $(GRADE_OUT)/hop_FF.txt
+
 # hand-off views against each other and against the flat timing
 include $(checks_project)/scripts/views.mk
 

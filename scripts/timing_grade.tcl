@@ -1,0 +1,184 @@
+# Timing of a routed layout in one mode at one corner, from given parasitics, for the grade record:
+# failing endpoints by unit, each unit's worst path stage by stage, and both cycles of the hop.
+#
+#   GRADE_CORNER  SS (setup) or FF (hold)
+#   GRADE_SDC     the mode's constraints, read from the current folder as sign-off reads them
+#   GRADE_SPEF    parasitics of LAYOUT_DEF
+#   GRADE_OUT     folder for the reports
+#
+# One corner is loaded, with every flavour's Liberty of it (LVT, RVT and SLVT), as sign-off does. The
+# clock gates' Liberty gets the copy that sign-off also times with: the 'when' condition on their
+# clock arcs is taken off, or the timer passes no edge through a gate whose enable is held.
+
+source [file join [file dirname [info script]] layout_read.tcl]
+
+set corner $::env(GRADE_CORNER)
+set out $::env(GRADE_OUT)
+file mkdir $out
+if {$corner ni {SS FF}} {
+  error "GRADE_CORNER must be SS or FF, not '$corner'"
+}
+set kind [expr {$corner eq "SS" ? "max" : "min"}]
+
+# Liberty of the one corner
+set libs {}
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  foreach flavour {RVT LVT SLVT} {
+    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+    # the kit's later SIMPLE RVT FF library is left out, as sign-off leaves it out
+    set found [lsort [lsearch -all -inline -not $found *FAKE*]]
+    if {[llength $found] == 0} {
+      error "no $group $flavour $corner library in $platform/lib/NLDM"
+    }
+    lappend libs [lindex $found 0]
+  }
+}
+set copy_dir $out/liberty
+file mkdir $copy_dir
+foreach lib $libs {
+  if {[string match *_SEQ_* $lib]} {
+    set copy $copy_dir/[file rootname [file tail $lib]]
+    if {[string match *.gz $lib]} {
+      exec gzip -dc $lib > $copy.raw
+    } else {
+      file copy -force $lib $copy.raw
+    }
+    set in [open $copy.raw]
+    set text [read $in]
+    close $in
+    set taken [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {$taken == 0} {
+      error "no clock-gate condition found in $lib"
+    }
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    file delete $copy.raw
+    read_liberty $copy
+  } else {
+    read_liberty $lib
+  }
+}
+foreach macro {fakeram_256x128 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# layout, parasitics and constraints
+if {![file readable $::env(GRADE_SPEF)]} {
+  error "cannot read the parasitics $::env(GRADE_SPEF)"
+}
+read_spef $::env(GRADE_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(GRADE_SDC)
+set_propagated_clock [all_clocks]
+
+# the unit of an endpoint: the first part of its instance's name, or 'port'
+proc unit_of {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set name [get_full_name [$pin instance]]
+  set first [lindex [split $name .] 0]
+  return $first
+}
+
+# worst path to each failing endpoint
+set ends [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max 0 -sort_by_slack]
+set bins {0 -25 -50 -100}
+array set count {}
+array set worst {}
+array set worst_pin {}
+set units {}
+set table [open $out/endpoints_$corner.tsv w]
+puts $table "endpoint\tunit\tslack_ps"
+foreach path $ends {
+  set pin [$path pin]
+  set slack [expr {[$path slack] * 1e12}]
+  set unit [unit_of $pin]
+  if {$unit ni $units} {
+    lappend units $unit
+    foreach bin $bins { set count($unit,$bin) 0 }
+    set worst($unit) $slack
+    set worst_pin($unit) $pin
+  }
+  foreach bin $bins {
+    if {$slack < $bin} { incr count($unit,$bin) }
+  }
+  if {$slack < $worst($unit)} {
+    set worst($unit) $slack
+    set worst_pin($unit) $pin
+  }
+  puts $table "[get_full_name $pin]\t$unit\t[format %.1f $slack]"
+}
+close $table
+
+set summary [open $out/histogram_$corner.txt w]
+puts $summary [format "%-18s %8s %8s %8s %8s %10s" unit "<0" "<-25" "<-50" "<-100" "worst ps"]
+set total [dict create 0 0 -25 0 -50 0 -100 0]
+foreach unit [lsort $units] {
+  set row [format "%-18s" $unit]
+  foreach bin $bins {
+    append row [format " %8d" $count($unit,$bin)]
+    dict incr total $bin $count($unit,$bin)
+  }
+  append row [format " %10.1f" $worst($unit)]
+  puts $summary $row
+}
+set row [format "%-18s" all]
+foreach bin $bins { append row [format " %8d" [dict get $total $bin]] }
+puts $summary $row
+close $summary
+
+# each unit's worst path, stage by stage
+set paths [open $out/worst_paths_$corner.txt w]
+close $paths
+foreach unit [lsort $units] {
+  set paths [open $out/worst_paths_$corner.txt a]
+  puts $paths "\n=== $unit: worst endpoint [get_full_name $worst_pin($unit)], [format %.1f $worst($unit)] ps"
+  close $paths
+  if {[$worst_pin($unit) is_top_level_port]} {
+    set to [get_ports [get_full_name $worst_pin($unit)]]
+  } else {
+    set to [get_pins [get_full_name $worst_pin($unit)]]
+  }
+  report_checks -to $to -path_delay $kind -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 >> $out/worst_paths_$corner.txt
+}
+
+# the hop: cycle 1 from the accumulator to the field macros' address pins, cycle 2 from their clock
+# pins through the read, add, saturation and select into the accumulator
+set accumulator_clock [get_pins -quiet {u_chain.accumulator_*/CLK}]
+set accumulator_d [get_pins -quiet {u_chain.accumulator_*/D}]
+set field_clock [get_pins -quiet {u_chain.u_field*.u_macro/clk}]
+set field_address [get_pins -quiet {u_chain.u_field*.u_macro/addr_in*}]
+if {[llength $accumulator_d] == 0 || [llength $accumulator_d] != [llength $accumulator_clock]
+    || [llength $field_clock] != 2 || [llength $field_address] != 16} {
+  error "hop: [llength $accumulator_d] accumulator flops and [llength $field_clock] field macros\
+ with [llength $field_address] address pins found"
+}
+# Each cycle is timed as built, and then with the field macros' clock lead at zero: their clock pins
+# get the registers' mean clock arrival (midway between early and late, as the port budgets count it)
+# in place of their propagated one.
+set mean [mean_clock_arrival clk]
+set hop [open $out/hop_$corner.txt w]
+puts $hop "registers' mean clock arrival [format %.1f $mean] ps"
+close $hop
+foreach lead {built zero} {
+  if {$lead eq "zero"} {
+    set_clock_latency -clock clk $mean $field_clock
+  }
+  foreach {name from to} [list 1 $accumulator_clock $field_address 2 $field_clock $accumulator_d] {
+    set found [find_timing_paths -from $from -to $to -path_delay $kind -group_path_count 1 -sort_by_slack]
+    if {[llength $found] == 0} {
+      error "hop cycle $name: no path"
+    }
+    set slack [expr {[[lindex $found 0] slack] * 1e12}]
+    set hop [open $out/hop_$corner.txt a]
+    puts $hop "\n=== hop cycle $name, field macros' clock lead $lead: slack [format %.1f $slack] ps"
+    close $hop
+    report_checks -from $from -to $to -path_delay $kind -format full_clock_expanded -digits 1 \
+      -fields {slew cap fanout} >> $out/hop_$corner.txt
+  }
+}
+puts "grade timing at $corner: [llength $ends] failing endpoints"
