@@ -11,7 +11,7 @@ CHECKS_SYNTH_NETLIST ?= $(project)/build/flow/synth/mvr.v
 include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-parts ci-function ci-early signoff signoff-run lock
+.PHONY: ci ci-parts ci-function ci-early check-period signoff signoff-run lock
 
 # every landing: the specification's checks of the sources, the flow through global placement,
 # equivalence of its netlist, the early sign-off of the placed DEF and the floorplan check
@@ -19,7 +19,11 @@ include scripts/checks.mk
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
 
-ci-parts: lock ci-function ci-flow ci-early
+ci-parts: lock check-period ci-function ci-flow ci-early
+
+# design.json's clock and bench runs carry the core period of constraints/mvr_period.sdc
+check-period:
+	@$(PYTHON) scripts/check_period.py
 
 lock:
 	$(SIGNOFF) lock

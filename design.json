@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",
@@ -60,18 +60,18 @@
     "data": [],
     "seconds": 8,
     "plusargs": [
-      "+test=basic,picture_wait",
-      "+test=workload",
-      "+test=late_stream",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=zscan",
-      "+test=packet_faults,pos_err",
-      "+test=edges,column_release",
-      "+test=pictures,factor_reads",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=basic,picture_wait +period_ns=0.800",
+      "+test=workload +period_ns=0.800",
+      "+test=late_stream +period_ns=0.800",
+      "+test=backpressure +period_ns=0.800",
+      "+test=core_reset +period_ns=0.800",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +period_ns=0.800",
+      "+test=zscan +period_ns=0.800",
+      "+test=packet_faults,pos_err +period_ns=0.800",
+      "+test=edges,column_release +period_ns=0.800",
+      "+test=pictures,factor_reads +period_ns=0.800",
+      "+test=random +seed=1 +period_ns=0.800",
+      "+test=random +seed=2 +period_ns=0.800"
     ],
     "timescale": "1ns/1ps"
   },

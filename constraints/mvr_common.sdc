@@ -75,8 +75,9 @@ set_output_delay {*}$core -min 0 $core_chains
 set_output_delay {*}$apb -max $scan_out_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
-# The crossings keep one functional core period in every mode, since their wires do not change with it.
-set crossing_bound 889
+# The crossings keep one functional core period in every mode, shift included, since their wires do not
+# change with the mode.
+set crossing_bound $core_period
 
 # asynchronous resets
 # rst_n and presetn are asserted at any time and released through the reset synchronizers, so only the

@@ -1,6 +1,6 @@
 # Functional mode: core and APB clocks at speed, scan logic idle.
 
-set core_period 889
+source constraints/mvr_period.sdc
 set apb_period 5000
 
 # clocks

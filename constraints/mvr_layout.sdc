@@ -3,7 +3,7 @@
 # each scan output to the next scan input are timed too, so hold repair covers them at the fast corner.
 # Sign-off still times func and shift apart, each with its own case analysis.
 
-set core_period 889
+source constraints/mvr_period.sdc
 set apb_period 5000
 
 # clocks

@@ -1,11 +1,12 @@
 # Scan shift mode: both clock ports at the shift rate, every flop in a chain.
 
-set core_period 10000
-set apb_period 10000
+# The functional core period still bounds the crossings (mvr_common.sdc).
+source constraints/mvr_period.sdc
+set shift_period 10000
 
 # clocks
-create_clock -name clk -period $core_period [get_ports clk]
-create_clock -name pclk -period $apb_period [get_ports pclk]
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name pclk -period $shift_period [get_ports pclk]
 
 # shift held on
 # The tester holds scan_en and scan_mode high through the whole shift, and scan_mode keeps the internal

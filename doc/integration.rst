@@ -97,7 +97,7 @@ Clocks
      - Scan shift
      - Note
    * - ``clk``
-     - 889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz) from release 1.4; 1.125 GHz in 1.0 to 1.3
      - 10 ns
      - Core clock of all three streams
    * - ``pclk``

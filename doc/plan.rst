@@ -615,18 +615,27 @@ edge and the accumulator takes the sum at the next.
 
    * - Cycle
      - Path
-     - Budget at SS
+     - Budget at SS, 800 ps (release 1.4)
    * - 1
      - Accumulator clock-to-output, displaced block (two adds), clamp to the
        window, band and slot, into the field macro's address pins
-     - 889 - 30 - 55 = 804 ps
+     - 800 - 30 - 55 = 715 ps, less the field macros' clock lead
    * - 2
      - Field macro read, 16-bit add, saturation, bypass select, into the
        accumulator
-     - 889 - 30 - 240 = 619 ps
+     - 800 - 30 - 240 = 530 ps, plus the field macros' clock lead
 
 Each budget is the period less the 30 ps setup uncertainty and the macro's
-derated setup or read time, and 5% OCV comes off the logic within it. Cycle 2
+derated setup or read time, and 5% OCV comes off the logic within it. At
+1.125 GHz (releases 1.0 to 1.3) the budgets were 804 and 619 ps, and the
+trial placement used about 557 ps of cycle 2 in LVT with ideal clocks
+(``runs/trial_placement.rst``). At 800 ps cycle 2 has 530 ps without the
+lead, less than that. The field macros are clocked ahead of the registers
+(the lead), which moves time from cycle 1 to cycle 2: in R36, on 1.3's start
+layout, it gave cycle 2 32.5 ps and took 34.1 ps from cycle 1
+(``runs/release_1_4.rst``). The lead is most of the tree's skew and stays
+within the 80 ps cap, and the add, saturation and select are the first cells
+to get SLVT. Cycle 2
 is the loop that sets the clock. Each hop's saturated sum steers the next
 read, so the add, saturation and select must close in one cycle after the
 read. The loop carries no timing exception of any kind.
@@ -653,7 +662,7 @@ Clocks, resets and modes
      - Domain
    * - Core
      - ``clk``
-     - 889 ps
+     - 800 ps (1.25 GHz), the grade of release 1.4
      - Everything but the APB bridge front end
    * - APB
      - ``pclk``
@@ -1158,7 +1167,8 @@ its own clock-tree path. The check starts the model from the flat origin, but
 the two still sit a few ps apart (7.4 ps at SS and 3.1 ps at FF on the R14
 layout). An offset of the origin delays every input and advances every output
 by the same amount, so the check takes the median shift over the ten figures
-out as a common offset. That offset is held to the 44.45 ps port-skew limit,
+out as a common offset. That offset is held to the port-skew limit, 5% of the
+core period (40 ps at 800 ps, taken from the constraints' one period line),
 since a port register may lie that far from the mean arrival anyway.
 
 The second is what a model cannot hold exactly: its tables are interpolated

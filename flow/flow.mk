@@ -24,7 +24,7 @@ netlist := $(synth_dir)/mvr.v
 # cells barred in layout: the small cells crowd the routes, the x4 flops have no scan twin, and no new
 # clock gates come in after synthesis
 layout_dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
-layout_sdc := constraints/mvr_layout.sdc constraints/mvr_common.sdc
+layout_sdc := constraints/mvr_layout.sdc constraints/mvr_common.sdc constraints/mvr_period.sdc
 
 # The stock flow's step targets must run in order, also when the top make runs jobs side by side.
 orfs_make := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(project)/flow/config.mk \
@@ -46,7 +46,7 @@ endef
 FORCE:
 
 # synthesis
-$(eval $(call key,synth,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/mvr_func.sdc constraints/mvr_common.sdc))
+$(eval $(call key,synth,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/mvr_func.sdc constraints/mvr_common.sdc constraints/mvr_period.sdc))
 $(netlist): $(keys)/synth
 	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
 	rm -rf $(synth_dir) && mkdir -p $(synth_dir)

@@ -73,7 +73,7 @@ handoff_views := $(addprefix $(handoff_dir)/,mvr.gds mvr.lef mvr.v mvr_scan_chai
   mvr_ff.spef mvr_func.sdc mvr_shift.sdc mvr_ss.lib mvr_ff.lib)
 handoff_readback := $(foreach mode,func shift,$(foreach corner,SS FF,$(handoff_logs)/readback_$(mode)_$(corner).txt))
 
-$(handoff_dir)/README.txt: $(handoff_views) $(handoff_readback) $(project)/flow/handoff_readme.tcl
+$(handoff_dir)/README.txt: $(handoff_views) $(handoff_readback) $(project)/flow/handoff_readme.tcl $(project)/constraints/mvr_period.sdc
 	cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(handoff_dir) HANDOFF_VT="$(handoff_vt)" \
 	  HANDOFF_READBACK="$(handoff_readback)" tclsh flow/handoff_readme.tcl
 

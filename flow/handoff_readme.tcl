@@ -24,6 +24,11 @@ proc chain_names {numbers} {
   return "chains [join [lrange $numbers 0 end-1] {, }] and [lindex $numbers end]"
 }
 
+# the core period of this grade, from the constraints
+if {![regexp -line {^set core_period (\d+)$} [contents constraints/mvr_period.sdc] -> core_period]} {
+  error "no core_period in constraints/mvr_period.sdc"
+}
+
 # corners, as the kit's Liberty gives them
 set corners {}
 foreach corner {SS FF} {
@@ -78,7 +83,7 @@ puts $file "mvr hand-off views
 ==================
 
 mvr is the motion-vector refiner, a flat ASAP7 hard macro of $width x $height um with two
-clocks, clk (889 ps) and pclk (5 ns, asynchronous to clk). Its modes are func and shift. All
+clocks, clk ($core_period ps) and pclk (5 ns, asynchronous to clk). Its modes are func and shift. All
 views come from one routed layout.
 
 Files

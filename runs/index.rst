@@ -362,7 +362,7 @@ Each run has its record beside this page.
      - 60,557
      - Release 1.3; ``release_1_3.rst``
    * - R36
-     - ee62da9
+     - e2ce745
      - 1.3's start layout timed at 800 ps, nothing else changed
      - -41.4
      - -1,353.1

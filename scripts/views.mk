@@ -7,7 +7,8 @@ VIEWS_DIR ?= $(checks_project)/build/flow/views
 VIEWS_CONSTRAINTS_ROOT ?= $(checks_project)
 VIEWS_SETUP_TOLERANCE ?= 3
 VIEWS_HOLD_TOLERANCE ?= 3
-VIEWS_ORIGIN_LIMIT ?= 44.45
+# a model's port timing may lie at most 5% of the core period from the flat layout's
+VIEWS_ORIGIN_LIMIT ?= $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 * 0.05 }' $(checks_project)/constraints/mvr_period.sdc)
 VIEWS_PESSIMISM_LIMIT ?= 10
 VIEWS_VT ?= L
 
@@ -27,6 +28,7 @@ views_timing = $(call views_session,$(1)_$(2),$(STA) -no_splash -exit scripts/ch
 .PHONY: check-views
 check-views:
 	@rm -rf $(views_dir) && mkdir -p $(views_dir)
+	@test -n "$(VIEWS_ORIGIN_LIMIT)" || { echo "FAIL views: no core_period in constraints/mvr_period.sdc"; exit 1; }
 	@for view in $(views_needed); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL views: $(VIEWS_DIR)/$$view is missing"; exit 1; }; \
 	done

@@ -14,6 +14,11 @@ synth = "$netlist/mvr.v"
 def = "$layout/mvr.def"
 gds = "$layout/mvr.gds"
 
+# the grade: the core clock at 1.25 GHz, tighter than the specification's 1.125 GHz
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mvr_func.sdc"]

@@ -17,4 +17,9 @@ with open(sys.argv[1], "w") as out:
     out.write("+incdir+tb\n" + "\n".join(files) + "\n")
 EOF
 
-exec tools/simulate.sh mvr_tb -f "$out/files.f" "$@" +period_ns=0.889
+# the core period of this grade, from the constraints
+period_ps=$(awk '$1 == "set" && $2 == "core_period" { print $3 }' constraints/mvr_period.sdc)
+test -n "$period_ps" || { echo "four_state.sh: no core_period in constraints/mvr_period.sdc" >&2; exit 1; }
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.3f", ps / 1000 }')
+
+exec tools/simulate.sh mvr_tb -f "$out/files.f" "$@" +period_ns=$period_ns
