@@ -6,6 +6,11 @@ if {[info commands all_fanin] eq "" && [info commands get_fanin] ne ""} {
     get_fanin {*}$args
   }
 }
+if {[info commands all_fanout] eq "" && [info commands get_fanout] ne ""} {
+  proc all_fanout {args} {
+    get_fanout {*}$args
+  }
+}
 
 # Opens, dead ends and loops of the routed wiring, traced by metal alone. OpenROAD has no such
 # command. Returns the fault count and lists every fault.

@@ -26,7 +26,7 @@ foreach macro $::env(SYNTH_MACROS) {
 
 # cells kept out
 # The x4 flops with a true output have no scan twin, and scan flops come in after the floorplan.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* *_ASAP7_75t_SL}
 unset_dont_use $::env(SYNTH_CLOCK_GATE)
 
 # sources
