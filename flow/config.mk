@@ -96,6 +96,19 @@ export MACRO_CLOCK_LEAD = 55
 # margin covers the gap between estimated and extracted wires.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+# SLVT: after the tree and before repair, LVT cells on paths short of 30 ps of setup take their SLVT
+# twins, worst first, until 30% of the standard cells are SLVT. That leaves 2 points under the
+# specification's 32% for anything later, and the margin covers the gap from placement estimates to
+# extraction. Repair and the ECO round keep SLVT barred and change no cell's flavour.
+export SLVT_BUDGET = 0.30
+export SLVT_MARGIN = 30
+export SLVT_ROUNDS = 4
+# The chain unit's cycle 2, from the field macros' read data through the add, saturation and select
+# into the accumulator, is the loop that sets the clock and can't be pipelined: its cells take SLVT
+# first, so that it does not lean on the field macros' clock lead alone.
+export SLVT_FIRST = u_chain.u_field*.u_macro/rd_out* u_chain.accumulator_*/D
+export SKIP_VT_SWAP = 1
+export SKIP_CRIT_VT_SWAP = 1
 
 # global route
 # No repair at global route. Setup and hold are repaired after the tree with margin, and the ECO round

@@ -155,6 +155,14 @@ estimate_parasitics -placement
 
 report_clock_latency > $::env(REPORTS_DIR)/4_clock_latency_pre_repair.rpt
 repair_timing_helper
+
+# SLVT by slack, within its budget, once repair has done what LVT can (flow/slvt_swap.tcl). Repair
+# sizes every cell together before routing, so a swap ahead of it was largely sized back to LVT. The
+# faster cells shorten hold paths too, so hold is repaired again, with LVT buffers.
+set ::env(SLVT_REPORT) $::env(REPORTS_DIR)/4_slvt_swap.txt
+source [file join [file dirname [info script]] slvt_swap.tcl]
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

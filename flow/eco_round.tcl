@@ -34,7 +34,7 @@ if {$changed} {
   set_dont_use $::env(DONT_USE_CELLS)
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin $margin -verbose
+  repair_timing -setup_margin 0 -hold_margin $margin -skip_vt_swap -skip_crit_vt_swap -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $out/congestion.rpt

@@ -8,7 +8,9 @@ include $(project)/tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 4
-CELL_VT ?= LVT
+# Flavours loaded for timing everywhere; the first gives the flops, clock buffers, ties, taps, fill and
+# hold buffers. SLVT stays on every don't-use list, and only flow/slvt_swap.tcl places it.
+CELL_VT ?= LVT SLVT
 PYTHON ?= python3
 
 RTL_FILES ?= $(addprefix $(project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(project)/design.json"))["files"]))' 2>/dev/null))
@@ -23,13 +25,19 @@ netlist := $(synth_dir)/mvr.v
 
 # cells barred in layout: the small cells crowd the routes, the x4 flops have no scan twin, and no new
 # clock gates come in after synthesis
-layout_dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+layout_dont_use := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_SL
+# Fill and decaps of the first flavour (the platform would add every loaded flavour's decaps too). The
+# filler placement gives a gap beside SLVT cells the SLVT implant and stops where it has no filler of
+# that flavour, so the two SLVT fillers, without decaps, are there for those gaps alone.
+layout_fill := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(patsubst %VT,%,$(firstword $(CELL_VT)))) \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 layout_sdc := constraints/mvr_layout.sdc constraints/mvr_common.sdc constraints/mvr_period.sdc
 
 # The stock flow's step targets must run in order, also when the top make runs jobs side by side.
 orfs_make := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(project)/flow/config.mk \
   WORK_HOME=$(orfs_work) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PNR_TCL=$(PNR_TCL) \
-  MVR_NETLIST=$(netlist) ASAP7_USE_VT="$(CELL_VT)" DONT_USE_CELLS="$(layout_dont_use)"
+  MVR_NETLIST=$(netlist) ASAP7_USE_VT="$(CELL_VT)" DONT_USE_CELLS="$(layout_dont_use)" \
+  FILL_CELLS="$(layout_fill)"
 orfs := cd $(project) && $(orfs_make)
 
 settings := $(TOOL_VERSIONS) | $(CELL_VT) $(FLOW_THREADS) $(SYNTH_EFFORT) | $(layout_dont_use)
@@ -70,7 +78,7 @@ $(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl flow/pins.csv,3_
 $(eval $(call step,3_3_place_gp,do-3_3_place_gp,,3_2_place_iop))
 $(eval $(call step,3_4_place_resized,do-3_4_place_resized,,3_3_place_gp))
 $(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_release.tcl flow/spares.tcl flow/place_repair.tcl,3_4_place_resized))
-$(eval $(call step,4_1_cts,do-4_1_cts do-4_cts,flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl tools/pnr.tcl tools/pnr.mk $(layout_sdc),3_5_place_dp))
+$(eval $(call step,4_1_cts,do-4_1_cts do-4_cts,flow/cts_prepare.tcl flow/cts_finish.tcl flow/slvt_swap.tcl flow/scan_reorder.tcl tools/pnr.tcl tools/pnr.mk $(layout_sdc),3_5_place_dp))
 $(eval $(call step,5_1_grt,do-5_1_grt,flow/route_layers.tcl,4_1_cts))
 $(eval $(call step,5_2_route,do-5_2_route,,5_1_grt))
 $(eval $(call step,5_3_fillcell,do-5_3_fillcell do-5_route do-5_route.sdc,,5_2_route))
@@ -141,8 +149,8 @@ check = cd $(project) && CHECK_DB=$(results)/$(1).odb CHECK_SDC=$(2) CHECK_LEGAL
 floorplan_check = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(work)/$(1)/mvr.def CHECK_NETLIST=$(netlist) \
   CHECK_REPORT=$(reports)/floorplan_$(1).txt openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
-.PHONY: ci-flow flow-checks flow-floorplan-check flow-equivalence
-ci-flow: flow-checks flow-floorplan-check flow-equivalence
+.PHONY: ci-flow flow-checks flow-floorplan-check flow-slvt-check flow-equivalence
+ci-flow: flow-checks flow-floorplan-check flow-slvt-check flow-equivalence
 
 flow-checks: $(work)/$(ci_stage)/mvr.def
 	mkdir -p $(reports)
@@ -152,6 +160,10 @@ flow-checks: $(work)/$(ci_stage)/mvr.def
 flow-floorplan-check: $(work)/$(ci_stage)/mvr.def
 	mkdir -p $(reports)
 	$(call floorplan_check,$(ci_stage))
+
+# the SLVT share of the placed design (the swap comes after the tree; make signoff checks the final layout)
+flow-slvt-check: $(work)/$(ci_stage)/mvr.def
+	@$(MAKE) --no-print-directory -s -f $(project)/scripts/checks.mk check-slvt CHECKS_DEF=$(work)/$(ci_stage)/mvr.def
 
 flow-equivalence: $(work)/$(ci_stage)/mvr.def
 	$(call equivalence,$(RTL_FILES),$(work)/$(ci_stage)/mvr_noscan.v,$(synth_dir),$(work)/equivalence,$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))

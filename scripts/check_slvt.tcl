@@ -1,11 +1,48 @@
-# Share of SLVT cells in the final layout LAYOUT_DEF. Macros and the physical cells (taps, fill and
-# decaps) do not count.
+# Share of SLVT cells among the standard cells of the layout LAYOUT_DEF, against the specification's 32%.
+# Macros and the physical cells (taps, fill and decaps) do not count; the spares do. CI runs it on the
+# placed design and make signoff on the final layout. The share of each unit is listed after the
+# verdict: a register or named cell belongs to the first part of its name, the spares and the clock
+# network to their own rows, and a cell that synthesis named anew to the unit of the first named cell
+# that it drives.
 
 source [file join [file dirname [info script]] layout_read.tcl]
 
 set limit_pct 32.0
 
+# the unit of a cell, memoized; a cell whose loads lead to no named cell counts as "top"
+array set unit_memo {}
+proc unit_of {inst} {
+  global unit_memo
+  set name [$inst getName]
+  if {[info exists unit_memo($name)]} {
+    return $unit_memo($name)
+  }
+  set unit_memo($name) top
+  if {[regexp {^spare_} $name]} {
+    return [set unit_memo($name) spares]
+  }
+  if {[string first . $name] > 0} {
+    return [set unit_memo($name) [lindex [split $name .] 0]]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      return [set unit_memo($name) clock]
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [set found [unit_of [$load getInst]]] ni {top}} {
+        return [set unit_memo($name) $found]
+      }
+    }
+  }
+  return $unit_memo($name)
+}
+interp recursionlimit {} 100000
+
 set count [dict create L 0 R 0 SL 0]
+set units [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -16,6 +53,14 @@ foreach inst [$block getInsts] {
     error "cell [$inst getName] is a $name, of no known flavour"
   }
   dict incr count $flavour
+  set unit [unit_of $inst]
+  dict update units $unit entry {
+    if {![info exists entry]} {
+      set entry {0 0}
+    }
+    lassign $entry all slvt
+    set entry [list [incr all] [expr {$slvt + ($flavour eq "SL")}]]
+  }
 }
 set cells [tcl::mathop::+ {*}[dict values $count]]
 if {$cells == 0} {
@@ -29,4 +74,8 @@ if {$share_pct > $limit_pct} {
   puts "FAIL slvt-share: $figure"
 } else {
   puts "PASS slvt-share: $figure"
+}
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] all slvt
+  puts [format "  %-16s %6d cells, %6d SLVT, %5.1f%%" $unit $all $slvt [expr {100.0 * $slvt / $all}]]
 }

@@ -10,7 +10,7 @@ VIEWS_HOLD_TOLERANCE ?= 3
 # a model's port timing may lie at most 5% of the core period from the flat layout's
 VIEWS_ORIGIN_LIMIT ?= $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 * 0.05 }' $(checks_project)/constraints/mvr_period.sdc)
 VIEWS_PESSIMISM_LIMIT ?= 10
-VIEWS_VT ?= L
+VIEWS_VT ?= L SL
 
 views_dir := $(checks_dir)/views
 views_needed := mvr.lef mvr.v mvr_ss.lib mvr_ff.lib mvr_ss.spef mvr_ff.spef mvr_func.sdc
