@@ -61,7 +61,7 @@ stable while TVALID is high and TREADY is low.
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.125 GHz
+     - Core clock, 1.25 GHz (800 ps) from release 1.4
    * - ``rst_n``
      - in
      - 1

@@ -707,17 +707,30 @@ Derived sizes and margins
      - Value
      - From
    * - Blocks per second needed
-     - 124.4 M
-     - 480 x 270 blocks x 60 frames x 16 channels
+     - 140.0 M
+     - 480 x 270 = 129,600 blocks x 60 pictures x 18 channels, or 7.776 M
+       for each channel
    * - Cycles per block available
-     - 9.04
-     - 1.125 GHz / 124.4 M
+     - 8.93
+     - 1.25 GHz / 140.0 M
    * - Cycles per block used
      - 8
      - 64 / LANES
    * - Throughput margin
-     - 13%
-     - 140.6 M / 124.4 M blocks per second
+     - 11.6%
+     - 156.25 M (1.25 GHz / 8) over 140.0 M blocks per second
+   * - Pictures per second
+     - 1,080
+     - 18 channels x 60
+   * - Cycles per picture available
+     - 1,157,407
+     - 1.25 GHz / 1,080
+   * - Cycles per picture used
+     - 1,036,800
+     - 129,600 blocks x 8 cycles
+   * - Stall budget per picture
+     - 120,607 cycles, 96.5 us
+     - 1,157,407 - 1,036,800 cycles, at 800 ps a cycle
    * - Luma bank cycles per reference and slot
      - 4 reads, 2 of 4 writes
      - 16 tiles per region, 16 beats per column of 8 blocks
@@ -730,11 +743,11 @@ Derived sizes and margins
    * - Window stream load
      - 53% of cycles
      - 34 beats per column of 64 cycles
-   * - Window stream rate, sixteen 2160p60 channels
-     - 34.1 GB/s
-     - 16,320 columns x 34 beats x 64 bytes x 960 pictures
+   * - Window stream rate, eighteen 2160p60 channels
+     - 38.4 GB/s
+     - 16,320 columns x 34 beats x 64 bytes x 1,080 pictures
    * - Ring look-ahead
-     - 7 columns, 448 cycles
+     - 7 columns, 448 cycles (358 ns)
      - 16 slots less the 9 columns a block reads
    * - Hop
      - 2 of 5 cycles
@@ -743,8 +756,34 @@ Derived sizes and margins
 The last stripe of a 2160p picture is 48 rows high, with six blocks in a
 column, so a column lasts 48 cycles. The window stream then runs at 71%, and
 each reference needs 2.67 of its four write cycles in a slot. Both still fit,
-and the intake still admits a block every 8 cycles. The 13% margin is what
-absorbs pauses in either stream and back-pressure on the vector output.
+and the intake still admits a block every 8 cycles.
+
+The margin is easiest to judge per picture. Eighteen channels at 60 pictures
+a second bring 1,080 pictures a second, which gives each picture 1,157,407
+cycles (925.9 us). Its 129,600 blocks need 1,036,800 of them at 8 cycles a
+block. That leaves 120,607 cycles, or 96.5 us at 800 ps, in which the intake
+may stand still without the block falling behind, about 0.93 cycles for each
+block. Releases 1.0 to 1.3 kept 13% for sixteen channels at 1.125 GHz, which
+was 135,075 cycles (120.1 us) a picture.
+
+All the intake's stalls in a picture count against this budget, which must
+absorb:
+
+- gaps in the descriptor stream, in which the intake's queue runs empty,
+- ``vec_tready`` held low by the vector neighbour long enough to use up the
+  output queue's credits,
+- a window column that arrives later than the ring's look-ahead, so that the
+  head waits for it to be complete.
+
+The look-ahead is fixed in cycles, so at 800 ps its 448 cycles cover 358 ns
+of the DMA's fetch latency and gaps, against 398 ns in releases 1.0 to 1.3.
+A register set that is committed late stops the intake as well, and takes
+from the same budget.
+
+The intake's release window is the same as in release 1.3, because the
+1.25 GHz grade adds no stage to the pipeline. An admitted block still counts
+as reading tiles from A to A + 39, a column is released once the head lies
+five columns past it, and the ring keeps its seven columns of look-ahead.
 
 The fill takes a packet in about 40 cycles, its 34 beats and about six
 cycles to check the first beat and claim the slot. A stripe of fewer than
@@ -755,10 +794,10 @@ block every 8 cycles. The last stripe of a 720p picture has two rows, so its
 Port budgets count from the mean clock arrival at the registers, because the
 decoder and encoder neighbours share our insertion cap and see the same mean.
 The clock insertion delay therefore cancels, and what is left for the path
-inside the block is the period less the outside delay and the 30 ps setup
-uncertainty. OCV then takes 5% of that path and of the port register's clock
-tree, which we count at the full 350 ps, so the last column below is (left
-inside - 17.5 ps) / 1.05.
+inside the block is the period (800 ps for ``clk``, 5 ns for ``pclk``) less
+the outside delay and the 30 ps setup uncertainty. OCV then takes 5% of that
+path and of the port register's clock tree, which we count at the full
+350 ps, so the last column below is (left inside - 17.5 ps) / 1.05.
 
 .. list-table::
    :header-rows: 1
@@ -770,16 +809,16 @@ inside - 17.5 ps) / 1.05.
      - After 5% OCV
    * - Descriptors, in and out
      - 355 ps
-     - 504 ps
-     - 463 ps
+     - 415 ps
+     - 379 ps
    * - Window stream, in and out
      - 480 ps
-     - 379 ps
-     - 344 ps
+     - 290 ps
+     - 260 ps
    * - Vectors, in and out
      - 400 ps
-     - 459 ps
-     - 420 ps
+     - 370 ps
+     - 336 ps
    * - APB, in and out
      - 2.5 ns of 5 ns
      - 2,470 ps
@@ -789,7 +828,7 @@ Every input but ``vec_tready`` is taken into a flop next to its pin, and every
 output comes from one, so that port timing does not depend on where the logic
 behind the port is placed. ``vec_tready`` drives the load enable of the output
 register directly, because a registered ready would repeat or drop a beat. That
-register sits at the east pins, and its 420 ps cover the fan-out to about 130
+register sits at the east pins, and its 336 ps cover the fan-out to about 130
 enables.
 
 Both resets must stay low for at least 20 ns while both clocks run. The
@@ -801,7 +840,7 @@ take it synchronously and are cleared at the fourth edge, 20 ns after the
 assertion. If ``rst_n`` rose earlier, the core could leave reset while the far
 end of the APB handshake still held its old toggle, and the core would replay
 the last access. A ``presetn`` reaches the core end of the handshake in at most
-four ``clk`` cycles (3.6 ns), well inside the same 20 ns.
+four ``clk`` cycles (3.2 ns), well inside the same 20 ns.
 
 Floorplan
 ---------

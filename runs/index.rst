@@ -372,6 +372,17 @@ Each run has its record beside this page.
      - 11,793
      - 60,557
      - Where 800 ps fails; ``release_1_4.rst``
+   * - R37
+     - 084bcd1
+     - synthesis at 800 ps, SLVT step after the first repair (no first-cells list), route, ECO round; sign-off's slack, electrical and clock groups
+     - +19.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     -
+     -
+     -
+     - 60,161
+     - 800 ps met with 0.4% SLVT; ``release_1_4.rst``
 
 RTL freeze
 ----------

@@ -189,3 +189,62 @@ full-adder carries and a chain of majority gates, the saturation and the
 select, 17 cells after the read's 240 ps. Cycle 1's path has 13 logic cells
 after the accumulator flop and the three hold buffers; at zero lead it misses
 by 7.3 ps.
+
+R37: synthesis at 800 ps and the SLVT step, no RTL change
+---------------------------------------------------------
+
+R36 asked for about 40 ps. Before touching the RTL we rebuilt the layout
+from 1.3's RTL with the period at 800 ps (commit 89a83eb) and SLVT loaded for
+timing but barred from synthesis and repair, with the SLVT step of commit
+084bcd1 in its first form: after the tree and the first repair, LVT cells on
+paths short of 30 ps take their SLVT twins, worst first, within 30% of the
+standard cells. This run had no list of cells to take first.
+
+Synthesis at 800 ps gave 46,358 cells by its own count, with -52.3 ps by
+ideal clocks and fan-out wires before any repair.
+After placement and repair the estimate read +15.9 ps of setup. After the
+tree and the first repair (LVT only), 259 cells were still short of 30 ps;
+the step swapped them (0.4% of 58,315 standard cells), and the estimate then
+read +9.1 ps before hold repair. Routed and extracted by our own script, the
+layout read setup +23.1 ps and hold -7.9 ps, and the ECO round's hold repair
+brought hold to +8.3 ps with setup at +23.0 ps.
+
+A first form of the step swapped ahead of the first repair: 3,621 cells
+(6.7%) took SLVT, and repair then sized 2,758 of them back to LVT, since it
+sizes every cell before routing for slack and area. The step therefore
+follows the first repair, repair no longer changes a cell's flavour, and hold
+is repaired once more after the swap.
+
+Sign-off's timing, electrical and clock groups on this layout (``--only``,
+not a record): setup +19.4 ps at SS and hold +8.1 ps at FF in ``func``,
+``shift`` setup +180.3 ps, mean clock arrival 317.0 ps at SS, port-register
+skew 9.4 ps, clock-pin slew 43.9 ps at TT. Our own checks: insertion 338 ps
+and skew 47 ps at SS with the macros, 209 and 32 ps at FF, worst clock-pin
+slew 64.5 ps at SS, SLVT 0.4% of 60,161 cells.
+
+``make timing-grade`` on this layout (``runs/r37_timing_at_800/``) finds no
+failing setup or hold endpoint, so no unit asked for an RTL change.
+
+.. list-table:: R37: hop cycles at 800 ps (ps)
+   :header-rows: 1
+
+   * - Cycle
+     - Setup at SS, lead as built
+     - Setup at SS, lead zero
+     - Hold at FF, lead as built
+     - Hold at FF, lead zero
+   * - 1: accumulator to field address
+     - +99.9
+     - +121.6
+     - +37.6
+     - +14.1
+   * - 2: field read, add, saturation, select to accumulator
+     - +52.3
+     - +22.8
+     - +191.4
+     - +206.0
+
+Cycle 2 meets 800 ps with the field macros' clock lead at zero, so it no
+longer leans on the lead. The lead is now 29.5 ps for cycle 2 and 21.7 ps for
+cycle 1 at SS. The clock tree's insertion grew from 316 to 338 ps, 12 ps
+under the limit.
