@@ -28,7 +28,7 @@ openroad_run := cd $(checks_project) && PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD)
 export SIMULATE OPENROAD PLATFORM_DIR
 
 check_targets := check-sram-models check-reset-x-rtl check-reset-x-netlist check-scan-shift check-clock-tree \
-  check-clock-slew check-slvt check-outline check-pins check-views
+  check-clock-slew check-slvt check-outline check-pins check-views check-abstract
 
 .PHONY: checks $(check_targets) checks-clean
 checks:
@@ -145,6 +145,16 @@ timing-grade: $(if $(filter $(clock_dir)/mvr.spef,$(GRADE_SPEF)),$(clock_dir)/mv
 	    || { echo "timing-grade: the $$corner session stopped, see $(GRADE_OUT)/$$corner.log"; exit 1; }; \
 	done
 	@cat $(GRADE_OUT)/histogram_SS.txt; grep -h '^===\|mean clock' $(GRADE_OUT)/hop_SS.txt $(GRADE_OUT)/hop_FF.txt
+
+# The views' LEF abstract must be release 1.3's byte for byte (release 1.2's too), so that the chip keeps
+# the abstract it has.
+ABSTRACT_SHA256 ?= 7cd52cd5567ea5338f7680fbde0fdf53891bda6c35a71ecdbca580c6eb036d5e
+.PHONY: check-abstract
+check-abstract:
+	@lef=$(VIEWS_DIR)/mvr.lef; test -s $$lef || { echo "FAIL abstract: $$lef is missing"; exit 1; }; \
+	  sum=$$(sha256sum $$lef | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(ABSTRACT_SHA256)" ]; then echo "PASS abstract: mvr.lef is release 1.3's (SHA-256 $$(echo $$sum | cut -c1-8)...)"; \
+	  else echo "FAIL abstract: mvr.lef differs from release 1.3's (SHA-256 $$sum)"; exit 1; fi
 
 # hand-off views against each other and against the flat timing
 include $(checks_project)/scripts/views.mk

@@ -157,10 +157,28 @@ if {[llength $accumulator_d] == 0 || [llength $accumulator_d] != [llength $accum
   error "hop: [llength $accumulator_d] accumulator flops and [llength $field_clock] field macros\
  with [llength $field_address] address pins found"
 }
+# clock arrival at each SRAM's clock pin, midway between early and late as the registers' mean is, and
+# its lead on that mean
+set mean [mean_clock_arrival clk]
+set leads [open $out/sram_clock_$corner.txt w]
+puts $leads [format "registers' mean clock arrival %.1f ps" $mean]
+set sram_clocks [get_pins -quiet {*u_macro/clk}]
+if {[llength $sram_clocks] != 10} {
+  error "expected 10 SRAM clock pins, found [llength $sram_clocks]"
+}
+foreach pin $sram_clocks {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  set arrival [expr {[lindex [dict values [dict get $found clk]] 0] * 1e12}]
+  puts $leads [format "%-40s %7.1f ps, lead %6.1f ps" [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+}
+close $leads
+
 # Each cycle is timed as built, and then with the field macros' clock lead at zero: their clock pins
 # get the registers' mean clock arrival (midway between early and late, as the port budgets count it)
 # in place of their propagated one.
-set mean [mean_clock_arrival clk]
 set hop [open $out/hop_$corner.txt w]
 puts $hop "registers' mean clock arrival [format %.1f $mean] ps"
 close $hop
