@@ -2,42 +2,46 @@
 # Macros and the physical cells (taps, fill and decaps) do not count; the spares do. CI runs it on the
 # placed design and make signoff on the final layout. The share of each unit is listed after the
 # verdict: a register or named cell belongs to the first part of its name, the spares and the clock
-# network to their own rows, and a cell that synthesis named anew to the unit of the first named cell
-# that it drives.
+# network (but its clock gates) to their own rows, and a cell that synthesis named anew, a clock gate
+# among them, to the unit of the first named cell that it drives.
 
 source [file join [file dirname [info script]] layout_read.tcl]
 
 set limit_pct 32.0
 
 # the unit of a cell, memoized; a cell whose loads lead to no named cell counts as "top"
+# A clock gate takes the unit of the registers behind it, through the tree's buffers on its output.
 array set unit_memo {}
-proc unit_of {inst} {
+proc unit_of {inst {behind_gate 0}} {
   global unit_memo
   set name [$inst getName]
-  if {[info exists unit_memo($name)]} {
-    return $unit_memo($name)
+  set key $behind_gate,$name
+  if {[info exists unit_memo($key)]} {
+    return $unit_memo($key)
   }
-  set unit_memo($name) top
+  set unit_memo($key) top
   if {[regexp {^spare_} $name]} {
-    return [set unit_memo($name) spares]
+    return [set unit_memo($key) spares]
   }
   if {[string first . $name] > 0} {
-    return [set unit_memo($name) [lindex [split $name .] 0]]
+    return [set unit_memo($key) [lindex [split $name .] 0]]
   }
+  set gate [string match ICG* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
-      return [set unit_memo($name) clock]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {$clock && !$gate && !$behind_gate} {
+      return [set unit_memo($key) clock]
     }
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [set found [unit_of [$load getInst]]] ni {top}} {
-        return [set unit_memo($name) $found]
+      if {[$load isInputSignal] && [set found [unit_of [$load getInst] [expr {$clock && ($gate || $behind_gate)}]]] ni {top}} {
+        return [set unit_memo($key) $found]
       }
     }
   }
-  return $unit_memo($name)
+  return $unit_memo($key)
 }
 interp recursionlimit {} 100000
 
