@@ -5,7 +5,9 @@ set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef [glob $platform/lef/asap7sc7p5t_28_L_1x_*.lef]
+foreach flavour $::env(VIEWS_VT) {
+  read_lef [glob $platform/lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
+}
 foreach sram {fakeram_256x128 fakeram7_256x32} {
   read_lef $platform/lef/$sram.lef
 }
