@@ -6,7 +6,8 @@ had no part in it, who worked concrete cases through it and kept only the
 faults that they could show. DR1 to DR15 are that review's findings. A second
 review of the plan found DR16 to DR21, which the specification fixes.
 DR29 is the change of release 1.3, and DR30 to DR34 are the findings of the
-review of that job, made before it started. The
+review of that job, made before it started. DR35 to DR39 are the findings of
+the review of the 1.25 GHz grade (release 1.4), made before it started. The
 last column names the testbench run (``+test=NAME``) or the sign-off check
 that covers each case.
 
@@ -303,7 +304,7 @@ that covers each case.
        lie in windows that no run checked
      - Minor
      - Further DRC runs with their own ``--seed``, until every window with
-       new wiring is drawn, checked by ``eco/drc_windows.py``
+       new wiring is drawn, checked by ``eco/drc_windows.py`` (commit cbbe1e2)
      - Run R34
    * - DR33
      - Spares that the ECO took could stay in the views' spare list as free
@@ -321,3 +322,56 @@ that covers each case.
      - A 90-wide picture between the 480-wide ones moves the first slot
      - ``picture_wait`` (in the ``basic`` run), which fails on 1.1's RTL
        (R31: 40 cycles at the change from 90x8 to 480x8)
+   * - DR35
+     - A release run in a clean clone cannot judge ``lock``, and a mutant
+       that survives on the new RTL could not be answered by a new test,
+       since the bench is locked
+     - Minor
+     - The ``--record`` run of the release commit in the main checkout
+       judges ``lock`` against the locked bench. A surviving mutant is
+       listed in ``tb/pending`` with the test that would catch it, and the
+       release still needs sign-off's mutant bars
+     - ``lock`` in the ``--record`` run R38 and in ``make ci``; mutants in
+       R38 (no survivor, so ``tb/pending`` holds no row)
+   * - DR36
+     - The core period was set in more files than one (two SDC files, the
+       crossing bound, the views check, the hand-off readme, ``design.json``
+       and the four-state script), so a grade could change some and not the
+       others
+     - Minor
+     - One line, ``constraints/mvr_period.sdc``, that the SDC files, the
+       views check, the hand-off readme and the four-state script read;
+       ``design.json`` is compared with it
+     - ``make check-period`` in ``make ci`` (seen failing on a run without
+       the plusarg and on a clock at the old period), and the search for
+       the old period in commit 89a83eb
+   * - DR37
+     - SLVT could be chosen by four tools at once (synthesis, placement
+       repair, the tree's repair and the ECO round), with no one place that
+       holds the share
+     - Minor
+     - SLVT stays on every don't-use list, repair changes no cell's
+       flavour, and one step after the tree swaps cells by slack within a
+       stated 30% budget
+     - ``check-slvt`` on the placed design in ``make ci`` and on the final
+       layout in ``make signoff`` (seen failing on a layout with 44.3%
+       SLVT)
+   * - DR38
+     - At 800 ps the chain unit's cycle 2 has 530 ps without the field
+       macros' clock lead, less than the trial placement used, so it could
+       close only with the lead
+     - Serious
+     - The plan's budget at 800 ps; the cells of cycle 2 take SLVT first;
+       the hop is timed with the lead as built and at zero
+     - R36 (cycle 2 -50.3 ps at zero lead on 1.3's start layout), R37
+       (+22.8 ps at zero lead) and R38 (``make timing-grade`` on the final
+       layout)
+   * - DR39
+     - Eighteen channels leave a block-rate margin of 11.6%, which might
+       not absorb the stalls that the neighbours cause in a picture
+     - Minor
+     - The plan works the margin out per picture: 120,607 cycles (96.5 us)
+       a picture for descriptor gaps, ``vec_tready`` held low and late
+       window columns
+     - The plan's derived sizes and margins; the bench's workload run
+       measures 8 cycles a block at 800 ps (R38)

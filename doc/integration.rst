@@ -2,7 +2,7 @@ Novaculite-MVR integration notes
 ================================
 
 Novaculite-MVR is a flat hard macro, ``mvr``, for the ASAP7 kit, running at
-1.125 GHz. It takes block descriptors from the decoder, reference luma and
+1.25 GHz from release 1.4 (1.125 GHz in releases 1.0 to 1.3). It takes block descriptors from the decoder, reference luma and
 vector fields from the frame-store DMA, and sends refined vectors to the
 encoder side. Firmware programs it over APB. The port and register behaviour
 is specified in the Novaculite-MVR interface, and the reasons behind the
@@ -11,17 +11,29 @@ figures below are in the Novaculite-MVR design plan.
 Placement
 ---------
 
-Release 1.3 is a metal-only change of release 1.2. Every cell, filler and
+Release 1.4 is the 1.25 GHz grade of release 1.3: the same function and
+RTL, implemented anew at 800 ps on the same floorplan, with the size, ports,
+pins, pin order and pin shapes of releases 1.0 to 1.3. Sign-off's ``frozen``
+check holds the ports, pins, pin order and outline against the pins of
+release 1.0, and ``make checks`` fails unless the views' LEF abstract is byte
+for byte 1.3's (``check-abstract``, SHA-256 ``7cd52cd5...``), so its size,
+pins and obstructions are unchanged and the chip keeps its abstract. The
+placement, clock tree, scan chains and routing are new, and so are the
+netlist, timing models, parasitics, scan chain list and spare list (see
+Hand-off views). Test patterns made for 1.3's scan chains no longer apply
+(see Scan). No latency changes in cycles: a block still takes the pipeline's
+fixed number of core cycles, one block every 8, and an APB access the same
+number of ``clk`` and ``pclk`` cycles as in 1.3.
+
+Release 1.3 was a metal-only change of release 1.2. Every cell, filler and
 tap stands where 1.2 put it, so the base layers are those of 1.2, and only
 M1 to M5 and V1 to V4 change; M6 to M9 and V5 to V8 keep every shape of 1.2.
 Sign-off's ``frozen`` check compared the 1.3 layout with 1.2's rebuilt
 routed DEF and found no change in the base layers, the clock tree, the
 ports, pins, pin order and outline, or those eight masks. The LEF abstract
 that 1.3's views write is byte for byte 1.2's (compared by hand in R33 and
-R35, and by ``make eco-views`` itself from commit 7497c7d on), so the chip keeps
-1.2's abstract. The netlist, timing models, parasitics, scan chain list and spare
-list are new (see Hand-off views), and so is STATUS bit 3 (see Firmware).
-Test patterns made for 1.2's scan chains no longer apply (see Scan).
+R35, and by the ECO's own make from commit 7497c7d on), so the chip kept
+1.2's abstract. STATUS bit 3 is new in 1.3 (see Firmware).
 
 Release 1.2 was a new implementation of the macro on the floorplan of
 releases 1.0 and 1.1, with their size, ports, pins, pin order and pin
@@ -117,35 +129,38 @@ matched arrival. The timing model states the macro's own insertion delay.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R28)
+   * - Figure (R38, release 1.4)
      - SS
      - TT
      - FF
    * - Mean ``clk`` arrival at the registers (sign-off)
-     - 291 ps
-     - 222 ps
-     - 184 ps
+     - 317 ps
+     - 238 ps
+     - 194 ps
    * - Latest ``clk`` arrival over registers and SRAM clock pins
-     - 316 ps
+     - 337 ps
      -
-     - 202 ps
+     - 209 ps
    * - Skew over registers and SRAM clock pins
-     - 59 ps
+     - 49 ps
      -
-     - 37 ps
-   * - Port registers against the mean arrival, worst
-     - 9.3 ps
-     - 7.9 ps
-     - 7.5 ps
+     - 33 ps
+   * - Port registers against the mean arrival, worst (sign-off)
+     - 8.4 ps
+     -
+     -
    * - Mean ``pclk`` arrival at the registers (sign-off)
-     - 233 ps
-     - 177 ps
-     - 145 ps
+     - 178 ps
+     - 136 ps
+     - 111 ps
 
-The SRAM clock pins are clocked about 55 ps (SS) ahead of the flops that
-drive them, which is most of the skew. The worst clock-pin transition is
-66.2 ps at SS against the constraints' 70 ps clock-path limit, and
-45.2 ps at the register pins at TT against sign-off's 60 ps.
+Each SRAM's clock pin is clocked ahead of the registers' mean, 19 to 34 ps
+at SS in R38, which is most of the skew. For the eight luma macros the lead
+pays part of their inputs' hold time; for the two field macros it serves the
+chain unit's loop, the read in one cycle and the add into the accumulator in
+the next (``runs/release_1_4.rst`` lists each macro). The worst clock-pin
+transition is 65.9 ps at SS against the constraints' 70 ps clock-path
+limit, and 44.4 ps at the register pins at TT against sign-off's 60 ps.
 
 Streams
 -------
@@ -168,8 +183,8 @@ interface specification gives the sample and field layout of each beat. Rows
 and columns outside the picture may hold any value.
 
 On average the stream is busy in 53% of the core cycles, and 71% in the
-48-row last stripe of a 2160p picture. For sixteen 2160p60 channels that is
-34.1 GB/s. The macro accepts up to seven columns beyond those that the next
+48-row last stripe of a 2160p picture. For eighteen 2160p60 channels, the
+load of the 1.25 GHz grade, that is 38.4 GB/s. The macro accepts up to seven columns beyond those that the next
 block needs, and holds ``pix_tready`` low past that, so the DMA can run about
 450 core cycles ahead to cover its fetch latency. A malformed packet is dropped and
 costs its own column only. The macro then resynchronizes on the next
@@ -181,7 +196,15 @@ descriptor order, with ``vec_tlast`` copied from ``desc_tlast``. It may hold
 ``vec_tready`` low at any time. Back-pressure stops blocks at the intake, so
 it costs throughput but never data.
 
-A picture change costs no block slot in release 1.2, whatever the pictures'
+At 1.25 GHz the macro takes 156.25 M blocks a second, 11.6% more than
+eighteen 2160p60 channels need (140.0 M). Each picture then has 120,607 core
+cycles (96.5 us) to spare, and every stall that the neighbours cause in that
+picture comes out of them: gaps in the descriptor stream, ``vec_tready`` held
+low, window columns later than the macro's look-ahead of seven columns, and a
+late register commit. A picture whose stalls add up to more falls behind by
+the difference.
+
+A picture change costs no block slot from release 1.2 on, whatever the pictures'
 column counts, as long as the next picture's register set is committed
 before the old picture's last block (DR24 in the review table). In 1.0 and
 1.1 the first block of a picture whose predecessor's column count was not a
@@ -229,7 +252,7 @@ access takes several ``pclk`` cycles, because it is carried into the core
 domain by a handshake. In release 1.1 the core takes one cycle more for each
 access than in 1.0, since a factor read now takes its entry index into a core
 register first; a read of a FACTOR entry returns that entry whatever lookups
-are under way. Release 1.2 keeps that timing.
+are under way. Releases 1.2 to 1.4 keep that timing in cycles.
 
 Resets
 ------
@@ -276,11 +299,10 @@ clock ports run at 10 ns. In functional operation both are 0. Clock gates take
 ``scan_en`` as their test enable, so every gated flop shifts. The chains are
 inserted by the layout flow. ``mvr_scan_chains.txt`` in the views lists each
 chain (ports, clock, length and whether it inverts) and every cell in shift
-order with its polarity, for pattern generation. Release 1.3 put its two new
-flops into chains 6 and 9 (each after a flop on the same clock leaf), which
-grew from 1,197 to 1,198 cells and no longer invert, so 1.2's patterns no
-longer apply and must be generated again from 1.3's chain list. The other 14
-chains are as in 1.2. Scan flops shift out of their
+order with its polarity, for pattern generation. Release 1.4 stitches every
+chain anew from its own placement, so the patterns of 1.3 (whose chains 6 and
+9 took the ECO's two flops) no longer apply and must be generated again from
+1.4's chain list. Scan flops shift out of their
 inverting output, so a chain inverts where its count of inversions is odd;
 the file gives the result for each chain.
 
@@ -296,18 +318,17 @@ Spare cells
 -----------
 
 The layout holds 608 spare cells in 32 groups for metal-only changes after
-tape-out, of which release 1.3 uses 11 (two scan flops, two AO22, three
-OAI22, one NOR2, one inverter and two buffers, from groups r1c5, r2c5, r3c3,
-r3c4 and chain). The groups hold scan flops, clock gates, buffers,
+tape-out, placed by the same plan as in 1.2 and all free in release 1.4
+(release 1.3 had used 11 of 1.2's for its change, which 1.4 carries in its
+RTL). The groups hold scan flops, clock gates, buffers,
 inverters, NAND, NOR, AOI22, OAI22, AO22 (a multiplexer with an inverter on its select), XOR and full
 adders, with a tie cell in each group. Every logic cell of the macro has a
 group within 30 um. ``mvr_spares.csv`` in the views lists each spare that is
 still free (inputs on its group's tie net, output open), and the tie cells,
 with name, master, group, location (lower-left corner, um) and orientation;
-the build checks that the spares in use are exactly those that the ECO's
-record lists. ``mvr_spares_left.txt`` gives the count left in each group:
-597 in all, 15 or 16 in the five groups that 1.3 used. The
-names follow ``spare_<group>_<kind><n>``.
+the build checks that no spare is in use, since no ECO has taken any.
+``mvr_spares_left.txt`` gives the count left in each group. The names follow
+``spare_<group>_<kind><n>``.
 
 Spare gates have every input tied low to the tie cell of their group and
 their output open. Spare flops are clocked from the nearest leaf of the
@@ -347,16 +368,20 @@ each rail on a 43.2 x 40 um staggered pitch with the two rails offset:
 Each bump feeds its strap at three points across its 16 um pad (84 points for
 VDD and 54 for VSS, listed in the sign-off configuration). The chip must
 connect its grid to the macro's straps at those bumps or more densely. The
-static drop inside the macro is then at most 1.60% (11.2 mV on VSS, R28), within the 3% that is
+static drop inside the macro is then at most 1.51% (10.6 mV, R38; 1.60% in
+1.2 and 1.3), within the 3% that is
 the macro's share of the chip's budget; the chip's own drop up to the bumps
 adds to it.
 
-The power on the workload run of the testbench (sixteen-channel traffic, one
-block every 8 cycles, both clocks at speed) is 110.6 mW at TT (R28): 84.9 mW
-of it is the SRAM estimate below, 10.2 mW the clock network and
-1.4 mW leakage. It leaves out glitches, since the activity comes from a
-simulation without cell delays, and the SRAMs' real power. Leakage at SS is
-several times that at TT.
+The power on the workload run of the testbench (one block every 8 cycles,
+both clocks at speed, ``clk`` at 1.25 GHz) is 116.2 mW at TT (R38; 110.6 mW
+at 1.125 GHz in 1.2 and 1.3): 88.4 mW of it is the SRAMs, from their Liberty
+and the estimate below, 10.7 mW the clock network and 1.4 mW leakage. The
+SRAM estimate was given for 1.125 GHz and is not scaled to the grade. The
+figure leaves out glitches, since the activity comes from a simulation
+without cell delays, and the SRAMs' real power. Leakage at SS is several
+times that at TT. The 443 SLVT cells of 1.4 leak 7 uW of the standard cells'
+132 uW at TT (``scripts/slvt_leakage.py``).
 
 The SRAM power is estimated at 6 mW for each of the eight 256x128 macros and
 2 mW for each of the two 256x32 macros, 52 mW in all. The cell power comes
@@ -370,13 +395,14 @@ an estimate.
 Hand-off views
 --------------
 
-``make signoff`` builds the views of release 1.3 into
-``build/flow/eco_1_3/views`` (and those of 1.2 into ``build/flow/views``).
-The release views come from run R35, ``make signoff`` in a clean clone of
-release 1.3. None of them is kept in the repository. The LEF is byte for
-byte 1.2's, whose size, pins and pin shapes are those of releases 1.0 and
-1.1. The GDS, netlist, chain list, spare list, SPEF, Liberty and SDC are
-1.3's.
+``make signoff`` builds the views of release 1.4 into
+``build/flow/views``. The release views come from run R39, ``make signoff``
+in a clean clone of release 1.4. None of them is kept in the repository. The
+LEF is byte for byte 1.3's and 1.2's (``check-abstract``), whose size, pins
+and pin shapes are those of releases 1.0 and 1.1. The GDS, netlist, chain
+list, spare list, SPEF, Liberty and SDC are new: the Liberty models are timed
+at 800 ps and the SLVT cells of 1.4 stand in the netlist. The SDC set the
+core clock from one period, 800 ps.
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +445,12 @@ the netlist together and holds them to one port list, with every pin on the
 edge that the interface gives it. It then times each model with the
 specification's budgets and compares each interface's worst boundary slack
 with flat timing of the netlist and SPEF, setup at SS and hold at FF. On the
-layout of release 1.2 (R28) the models show at most 0.8 ps less slack than
-flat timing (setup at SS) and 1.1 ps more (hold at FF) once a common offset
-is taken out for each clock: 9.0 ps for ``clk`` and 7.8 ps for ``pclk`` at
-SS, -3.8 ps and -3.3 ps at FF. The views of release 1.3 (R33) gave the same
-figures. That offset moves every input of its clock
+layout of release 1.4 (R38) the models show at most 0.5 ps less slack than
+flat timing (setup at SS) and 0.5 ps more (hold at FF) once a common offset
+is taken out for each clock: 18.5 ps for ``clk`` and 7.6 ps for ``pclk`` at
+SS, -7.5 ps and -3.6 ps at FF, within the limit of 5% of the core period
+(40 ps). On release 1.2 (R28) the figures were 0.8 and 1.1 ps, with offsets
+of 9.0 and 7.8 ps at SS. That offset moves every input of its clock
 one way and every output the other: the model counts the budgets from its
 clock pin, and the flat timing from the register nearest the mean clock
 arrival. Treat the models' arcs like those of any cell, derates included.
@@ -436,16 +463,17 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.3 (commit cbbe1e2) is signed off by the release run R35 in a clean
-clone, whose ECO layout equals that of R33 in the main build
-(``runs/release_1_3.rst``). Release 1.2 (commit 7bfb104) was signed off by
-R30, release 1.1 (commit 45ff189) by R23, and release 1.0 (commit 1ba5869)
-by R17. The README holds the targets table; ``runs/`` holds the
-record of each run.
+Release 1.4 is signed off by the release run R39 in a clean clone of its
+commit, whose layout equals that of the ``--record`` run R38 in the main
+build (``runs/release_1_4.rst``). Release 1.3 (commit cbbe1e2) was signed off
+by R35, release 1.2 (commit 7bfb104) by R30, release 1.1 (commit 45ff189) by
+R23, and release 1.0 (commit 1ba5869) by R17. Releases 1.0 to 1.3 run the
+core clock at 1.125 GHz and 1.4 at 1.25 GHz. The README holds the targets
+table; ``runs/`` holds the record of each run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 20 13 13 13 13
+   :widths: 22 14 12 12 12 14 14
 
    * - Figure
      - Target
@@ -453,32 +481,38 @@ record of each run.
      - 1.1 (R23)
      - 1.2 (R28)
      - 1.3 (R33)
+     - 1.4 (R38)
    * - Setup slack, ``func`` at SS
      - at least 0
      - +54.9 ps
      - +54.9 ps
      - +47.6 ps
      - +46.8 ps
+     - +19.2 ps at 800 ps
    * - Hold slack, ``func`` and ``shift`` at FF
      - at least 0
      - +5.0 ps
      - +4.6 ps
      - +8.5 ps
      - +8.5 ps
+     - +8.8 ps
    * - Setup slack, ``shift`` at SS
      - at least 0
      - +155.6 ps
      - +237.3 ps
      - +226.4 ps
      - +226.7 ps
+     - +180.9 ps
    * - Clock insertion and skew at SS
      - at most 350 ps and 80 ps
      - 334 ps and 49 ps
      - 334 ps and 49 ps
      - 316 ps and 59 ps
      - 316 ps and 59 ps
+     - 337 ps and 49 ps
    * - Cycles per block on the workload
      - at most 8
+     - 8.0
      - 8.0
      - 8.0
      - 8.0
@@ -489,21 +523,32 @@ record of each run.
      - 1.40% (9.8 mV, VSS; VDD 1.38%)
      - 1.60% (11.2 mV, VSS)
      - 1.60% (11.2 mV, VSS)
+     - 1.51% (10.6 mV)
    * - Power on the workload, TT
      - recorded
      - 109.8 mW
      - 109.8 mW
      - 110.6 mW
      - 110.6 mW
+     - 116.2 mW at 1.25 GHz
    * - Cells after synthesis
      - about 50,000
      - 46,470
      - 46,401
      - 46,898
      - 46,697 (patched RTL; the layout keeps 1.2's cells)
+     - 46,348 (synthesized at 800 ps)
+   * - SLVT share
+     - at most 32%
+     - 0%
+     - 0%
+     - 0%
+     - 0%
+     - 0.7%
    * - DRC, LVS, routing
      - clean
      - clean
+     - clean (with the scope below)
      - clean (with the scope below)
      - clean (with the scope below)
      - clean (with the scope below)
@@ -513,11 +558,11 @@ Known weaknesses
 
 - The SRAMs are the kit's fakeram abstracts with typical-only timing and
   estimated power. Every figure on a path through a macro is an estimate.
-- Hold at FF is met by +8.5 ps in the worst case, on a scan path.
-- DRC ran on 87 of the die's 435 windows of 10 um in each sign-off run. For
-  release 1.3 six draws together covered every one of the 43 windows that
-  hold the ECO's wiring (R33 and R34). ASAP7 has no LVS deck: metal and vias
-  were traced to the cells' pins, and no device was extracted.
+- Setup at SS is met by +19.2 ps at 800 ps and hold at FF by +8.8 ps in
+  the worst case (R38).
+- DRC ran on 87 of the die's 435 windows of 10 um in each sign-off run.
+  ASAP7 has no LVS deck: metal and vias were traced to the cells' pins, and
+  no device was extracted.
 - Power leaves out glitches.
 - ``pix_tvalid`` and ``pix_tlast`` reach the ready flop of the window fill
   through three gates in the final netlist (DR26), since ``pix_tready`` must fall in the cycle after
@@ -525,5 +570,7 @@ Known weaknesses
 - The timing models cover the functional mode only; shift is timed from the
   netlist and the shift SDC.
 - A spare clock gate has its clock pin tied and must be hung on a leaf net of
-  the tree by the ECO that uses it; the tree has 34 ps of its 350 ps
-  insertion left at SS (R28 and R33). 597 spares are left after release 1.3.
+  the tree by the ECO that uses it; the tree has 13 ps of its 350 ps
+  insertion left at SS (R38). All 608 spares of release 1.4 are free.
+- The fill beside SLVT cells is SLVT (two filler cells), since the filler
+  placement gives a gap the implant of the cells beside it.

@@ -383,6 +383,17 @@ Each run has its record beside this page.
      -
      - 60,161
      - 800 ps met with 0.4% SLVT; ``release_1_4.rst``
+   * - R38
+     - 357ba2c
+     - the grade, cycle 2's cells first to SLVT; whole sign-off with ``--record``, proof, own checks
+     - +19.2 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     -
+     - 0
+     - 11,764
+     - 60,164
+     - SIGNOFF PASS at 800 ps; views check fixed and run again; ``release_1_4.rst``
 
 RTL freeze
 ----------

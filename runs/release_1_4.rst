@@ -248,3 +248,201 @@ Cycle 2 meets 800 ps with the field macros' clock lead at zero, so it no
 longer leans on the lead. The lead is now 29.5 ps for cycle 2 and 21.7 ps for
 cycle 1 at SS. The clock tree's insertion grew from 316 to 338 ps, 12 ps
 under the limit.
+
+R38: the grade signed off and recorded
+--------------------------------------
+
+The SLVT step now takes the chain unit's cycle 2 first: every cell on a path
+from the field macros' read data to the accumulator takes SLVT before the
+step looks at slack (``SLVT_FIRST``), since that loop sets the clock and
+cannot be pipelined. The run rebuilt the layout from commit 357ba2c's sources
+in the main build and signed it off with ``make signoff SIGNOFF_ARGS=--record``:
+``SIGNOFF PASS mvr: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record``, with ``lock`` passed against the locked bench and limits,
+``frozen`` 4/4 against release 1.0's pins, and the goal ``period_ns`` at most
+0.800 met. The final netlist was proved equal to the RTL at 2,189 compare
+points. Of the own checks, every one passed on the final layout but the
+views check, whose ports session read only the LVT cell views and stopped on
+the first SLVT cell of the netlist (``LEF master INVx2_ASAP7_75t_SL not
+found``), so ``make signoff`` ended with status 2 after 2,418 s. The session
+now reads the views of every flavour that the flow loads; run again alone on
+R38's views it passed, with the models within 0.5 ps of flat timing after
+offsets of 18.5 ps (``clk``) and 7.6 ps (``pclk``) at SS. The layout is byte for byte the one that a trial build of commit
+084bcd1 in a separate work tree made (DEF SHA-256 ``190542d7...``), so the
+flow repeats.
+
+In the SLVT step, 184 of the 218 cells on cycle 2's paths took SLVT first
+(the others were flops or already fast), and then 259 cells short of 30 ps:
+443 in all, 0.7% of the standard cells, against a budget of 30%.
+
+.. code-block:: text
+
+   [INFO FLW-0985] SLVT swap round 0: 218 cells on the paths named first, 184 swapped.
+   [INFO FLW-0981] SLVT swap round 1: 259 cells short of 30 ps, 259 swapped, 443 of 17494 taken, worst setup 9.1 ps.
+   PASS slvt-share: 0.7% of 60164 cells are SLVT (limit 32%; LVT 59721, RVT 0, SLVT 443)
+     u_chain            3035 cells,    262 SLVT,   8.6%
+     u_scaler           4147 cells,    115 SLVT,   2.8%
+     u_vec_out          2181 cells,     35 SLVT,   1.6%
+     u_regs             5818 cells,     22 SLVT,   0.4%
+     u_search           1981 cells,      5 SLVT,   0.3%
+     u_fill             6057 cells,      4 SLVT,   0.1%
+
+Every other unit has none. The 443 SLVT cells leak 7 uW of the standard
+cells' 132 uW at TT, and 41 uW of 1,261 uW at SS (``scripts/slvt_leakage.py``).
+Sign-off reports 1.40 mW of leakage at TT with the SRAMs, as in 1.2 and 1.3.
+
+.. list-table:: R38 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (R33, 1.125 GHz)
+     - 1.4 (R38, 1.25 GHz)
+   * - Setup, ``func`` at SS
+     - +46.8 ps
+     - +19.2 ps
+   * - Hold at FF (``func`` and ``shift``)
+     - +8.5 ps
+     - +8.8 ps
+   * - Setup, ``shift`` at SS
+     - +226.7 ps
+     - +180.9 ps
+   * - Mean ``clk`` arrival at SS (sign-off)
+     - 291 ps
+     - 317 ps
+   * - Insertion and skew with the macros, SS (``make checks``)
+     - 316 and 59 ps
+     - 337 and 49 ps
+   * - Insertion and skew with the macros, FF
+     - 202 and 37 ps
+     - 209 and 33 ps
+   * - Clock-pin slew, SS (``make checks``) and TT (sign-off)
+     - 66.2 and 45.2 ps
+     - 65.9 and 44.4 ps
+   * - Port registers against the mean arrival
+     - 9.3 ps
+     - 8.4 ps
+   * - Static IR drop
+     - 1.60%
+     - 1.51% (10.6 mV)
+   * - Power on the workload, TT
+     - 110.6 mW
+     - 116.2 mW
+   * - Cells after synthesis (sign-off's count)
+     - 46,697
+     - 46,348
+   * - Placed cells, cell area
+     - 60,557, 11,793 um2
+     - 60,164, 11,764 um2
+   * - Wire length
+     - 667,705 um
+     - 681,245 um
+   * - SLVT share
+     - 0%
+     - 0.7%
+
+The worst setup path is no longer in the chain unit. It runs from the window
+stream's ``pix_tdata[344]`` (480 ps outside) through six hold buffers and the
+input buffer into ``u_fill.beat_data[856]``. The flop is clocked behind a
+clock gate, so at FF its clock comes later than that of the reference
+register from which the budget counts, and the input with no outside delay
+needs the buffers for hold. They take 164 ps of its setup at SS.
+
+.. code-block:: text
+
+   Startpoint: pix_tdata[344] (input port clocked by clk)
+   Endpoint: u_fill.beat_data[856]$_DFFE_PP_
+       0.4800    0.8234 v input external delay
+       0.0220    0.8495 v hold10566/Y (BUFx2_ASAP7_75t_L)
+       ...
+       0.0223    1.0198 v hold10043/Y (BUFx2_ASAP7_75t_L)
+                 1.0199   data arrival time
+                 0.0192   slack (MET)
+
+Hold is at or above the flow's 5 ps margin at every endpoint: the worst,
++8.8 ps at FF, runs between two registers of the backward aligner
+(``top[687]`` to ``top[1519]``) in both modes. The power figure is at 1.25 GHz
+with the specification's SRAM estimates, which were given for 1.125 GHz and
+are not scaled. Mutants were drawn again on the locked bench, 30 and 20, with
+no survivor, so ``tb/pending`` holds no row; coverage is 100% of lines and
+99.47% of branches. The bench runs at 800 ps through ``+period_ns``, and the
+workload takes 8.0 cycles a block.
+
+``make timing-grade`` on the final layout (``runs/r38_timing_at_800/``) finds
+no failing endpoint at SS or FF. Cycle 2 gained 80.7 ps over R37 from its
+184 SLVT cells and meets 800 ps by 103.8 ps with the field macros' clock lead
+at zero. The leads are all within the skew figure above, 19.0 to 33.7 ps at
+SS, with the hop and each SRAM's lead on the registers' mean arrival:
+
+.. list-table:: R38: hop cycles at 800 ps (ps)
+   :header-rows: 1
+
+   * - Cycle
+     - Setup at SS, lead as built
+     - Setup at SS, lead zero
+     - Hold at FF, lead as built
+     - Hold at FF, lead zero
+   * - 1: accumulator to field address
+     - +98.9
+     - +120.7
+     - +36.7
+     - +14.3
+   * - 2: field read, add, saturation, select to accumulator
+     - +133.0
+     - +103.8
+     - +187.5
+     - +201.8
+
+.. list-table:: R38: SRAM clock pins at SS against the registers' mean arrival (316.7 ps)
+   :header-rows: 1
+
+   * - SRAM
+     - Arrival (ps)
+     - Lead (ps)
+     - Serves
+   * - ``u_cache.u_ref0_bank[0].u_macro``
+     - 288.0
+     - 28.7
+     - hold of its address, data and enable inputs
+   * - ``u_cache.u_ref0_bank[1].u_macro``
+     - 283.3
+     - 33.4
+     - hold of its address, data and enable inputs
+   * - ``u_cache.u_ref0_bank[2].u_macro``
+     - 283.0
+     - 33.7
+     - hold of its address, data and enable inputs
+   * - ``u_cache.u_ref0_bank[3].u_macro``
+     - 288.1
+     - 28.6
+     - hold of its address, data and enable inputs
+   * - ``u_cache.u_ref1_bank[0].u_macro``
+     - 284.2
+     - 32.5
+     - hold of its address, data and enable inputs
+   * - ``u_cache.u_ref1_bank[1].u_macro``
+     - 297.7
+     - 19.0
+     - hold of its address, data and enable inputs
+   * - ``u_cache.u_ref1_bank[2].u_macro``
+     - 291.3
+     - 25.5
+     - hold of its address, data and enable inputs
+   * - ``u_cache.u_ref1_bank[3].u_macro``
+     - 291.0
+     - 25.7
+     - hold of its address, data and enable inputs
+   * - ``u_chain.u_field0.u_macro``
+     - 289.5
+     - 27.3
+     - cycle 2 of the hop, and the hold of its address pins
+   * - ``u_chain.u_field1.u_macro``
+     - 291.7
+     - 25.1
+     - cycle 2 of the hop, and the hold of its address pins
+
+No register was added to the hop, so it still takes two of its five cycles,
+the field macros' read and write phases are unchanged, and the hop assertion
+still checks two cycles. It failed on a copy of the RTL whose sum lands a
+cycle late (``hop_latency`` fired in the ``basic`` run). The luma macros'
+lead pays part of their inputs' 50 ps hold time, as in 1.2; the field macros'
+lead serves cycle 2 of the hop, which now meets 800 ps without it.
