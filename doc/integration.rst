@@ -2,7 +2,8 @@ Novaculite-MVR integration notes
 ================================
 
 Novaculite-MVR is a flat hard macro, ``mvr``, for the ASAP7 kit, running at
-1.25 GHz from release 1.4 (1.125 GHz in releases 1.0 to 1.3). It takes block descriptors from the decoder, reference luma and
+1.25 GHz from release 1.4 (1.125 GHz in releases 1.0 to 1.3). It takes
+block descriptors from the decoder, reference luma and
 vector fields from the frame-store DMA, and sends refined vectors to the
 encoder side. Firmware programs it over APB. The port and register behaviour
 is specified in the Novaculite-MVR interface, and the reasons behind the

@@ -2,10 +2,12 @@ Novaculite-MVR design plan
 ==========================
 
 Novaculite-MVR is the motion-vector refiner of the frame-rate-conversion
-transcoder. One instance serves sixteen 2160p60 channels, which is
-480 x 270 blocks x 60 frames x 16 channels, or 124.4 M blocks per second. At
-1.125 GHz that is one block every 9.04 core cycles. We process one block every
-8 cycles (140.6 M blocks per second, 13% above the need). What the ports and
+transcoder. From release 1.4 one instance serves eighteen 2160p60 channels,
+which is 480 x 270 blocks x 60 frames x 18 channels, or 140.0 M blocks per
+second. At 1.25 GHz that is one block every 8.93 core cycles. We process one
+block every 8 cycles (156.25 M blocks per second, 11.6% above the need).
+Releases 1.0 to 1.3 ran at 1.125 GHz for sixteen channels, with 13% to
+spare. What the ports and
 registers show is specified in the Novaculite-MVR interface, and this plan
 says how the block is built.
 
@@ -309,7 +311,7 @@ Per-picture registers
 ---------------------
 
 The picture size, the hop limit and the factor table change from picture to
-picture, because the one instance serves sixteen channels whose pictures come
+picture, because the one instance serves many channels whose pictures come
 in turn. They cannot simply be rewritten at a picture boundary, since there is
 no single cycle at which the whole block moves from one picture to the next.
 The window stream runs ahead of the descriptors, so the fill loads the first
