@@ -96,7 +96,7 @@ export MACRO_CLOCK_LEAD = 55
 # margin covers the gap between estimated and extracted wires.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
-# SLVT: after the tree and before repair, LVT cells on paths short of 30 ps of setup take their SLVT
+# SLVT: after the tree and the first repair, LVT cells on paths short of 30 ps of setup take their SLVT
 # twins, worst first, until 30% of the standard cells are SLVT. That leaves 2 points under the
 # specification's 32% for anything later, and the margin covers the gap from placement estimates to
 # extraction. Repair and the ECO round keep SLVT barred and change no cell's flavour.

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Checks that design.json carries the core period that constraints/mvr_period.sdc sets.
+"""Checks that the core period is set once, in constraints/mvr_period.sdc, and carried everywhere else.
 
-usage: check_period.py [ROOT]   (ROOT holds design.json and constraints/; default: the repository)
+usage: check_period.py [ROOT]   (ROOT holds design.json, constraints/ and signoff/; default: the repository)
 
-design.json cannot read the constraints, so its clk period and target, and the +period_ns plusarg of
-every bench run, are compared with the one core_period line. Prints one PASS or FAIL line.
+The mode constraints must source that file and clock clk at $core_period in func and layout, and the
+crossings must be bounded by it. design.json cannot read the constraints, so its clk period and
+target, and the +period_ns plusarg of every bench run, are compared with the one core_period line, as
+is the period goal of the sign-off configuration. Prints one PASS or FAIL line.
 """
 import json
 import re
@@ -39,10 +41,45 @@ if not runs:
     problems.append("design.json lists no bench runs")
 for run in runs:
     given = re.findall(r"\+period_ns=(\S+)", run)
-    if len(given) != 1 or float(given[0]) != period_ns:
+    try:
+        right = len(given) == 1 and float(given[0]) == period_ns
+    except ValueError:
+        right = False
+    if not right:
         problems.append(f"bench run '{run}' does not give +period_ns={period_ns:.3f}")
+
+# the constraints read the one line
+for mode in ("func", "layout", "shift"):
+    path = root / f"constraints/mvr_{mode}.sdc"
+    try:
+        sdc = path.read_text()
+    except OSError as error:
+        problems.append(str(error))
+        continue
+    if not re.search(r"^source constraints/mvr_period\.sdc\s*$", sdc, re.M):
+        problems.append(f"{path.name} does not source mvr_period.sdc")
+    if re.search(r"^\s*set core_period\b", sdc, re.M):
+        problems.append(f"{path.name} sets core_period itself")
+    if mode != "shift" and not re.search(r"create_clock -name clk -period \$core_period\b", sdc):
+        problems.append(f"{path.name} does not clock clk at $core_period")
+try:
+    common = (root / "constraints/mvr_common.sdc").read_text()
+    if not re.search(r"^set crossing_bound \$core_period\s*$", common, re.M):
+        problems.append("mvr_common.sdc does not bound the crossings by $core_period")
+except OSError as error:
+    problems.append(str(error))
+
+# the sign-off goal
+try:
+    config = (root / "signoff/mvr.toml").read_text()
+    goal = re.search(r'figure = "period_ns"\s*\nmax = ([0-9.]+)', config)
+    if not goal or float(goal.group(1)) != period_ns:
+        problems.append("signoff/mvr.toml has no period_ns goal of the core period")
+except OSError as error:
+    problems.append(str(error))
 
 if problems:
     print(f"FAIL period: core period {period_ns:.3f} ns; " + "; ".join(problems))
     sys.exit(1)
-print(f"PASS period: design.json and its {len(runs)} bench runs carry the core period {period_ns:.3f} ns")
+print(f"PASS period: the constraints, sign-off's goal, design.json and its {len(runs)} bench runs carry "
+      f"the core period {period_ns:.3f} ns")

@@ -92,6 +92,17 @@ array set worst_pin {}
 set units {}
 set table [open $out/endpoints_$corner.tsv w]
 puts $table "endpoint\tunit\tslack_ps"
+# An endpoint can end paths of two groups (a clock's and a path delay's): each is counted once, at its
+# worst slack.
+set worst_end [dict create]
+foreach path $ends {
+  set name [get_full_name [$path pin]]
+  set slack [expr {[$path slack] * 1e12}]
+  if {$slack < 0 && (![dict exists $worst_end $name] || $slack < [lindex [dict get $worst_end $name] 1])} {
+    dict set worst_end $name [list $path $slack]
+  }
+}
+set ends [lmap {name entry} $worst_end { lindex $entry 0 }]
 foreach path $ends {
   set pin [$path pin]
   set slack [expr {[$path slack] * 1e12}]
@@ -160,6 +171,9 @@ if {[llength $accumulator_d] == 0 || [llength $accumulator_d] != [llength $accum
 # clock arrival at each SRAM's clock pin, midway between early and late as the registers' mean is, and
 # its lead on that mean
 set mean [mean_clock_arrival clk]
+if {![string is double -strict $mean] || $mean <= 0} {
+  error "no mean clock arrival of clk ('$mean'): the clock is not propagated or reaches no register"
+}
 set leads [open $out/sram_clock_$corner.txt w]
 puts $leads [format "registers' mean clock arrival %.1f ps" $mean]
 set sram_clocks [get_pins -quiet {*u_macro/clk}]
