@@ -331,8 +331,9 @@ that covers each case.
        judges ``lock`` against the locked bench. A surviving mutant is
        listed in ``tb/pending`` with the test that would catch it, and the
        release still needs sign-off's mutant bars
-     - ``lock`` in the ``--record`` run R38 and in ``make ci``; mutants in
-       R38 (no survivor, so ``tb/pending`` holds no row)
+     - ``lock`` in the ``--record`` runs R38 and R40 (a clone, as in CI and
+       the release run, has no locked files to compare); mutants in R38 (no
+       survivor, so ``tb/pending`` holds no row)
    * - DR36
      - The core period was set in more files than one (two SDC files, the
        crossing bound, the views check, the hand-off readme, ``design.json``
@@ -353,9 +354,10 @@ that covers each case.
      - SLVT stays on every don't-use list, repair changes no cell's
        flavour, and one step after the tree swaps cells by slack within a
        stated 30% budget
-     - ``check-slvt`` on the placed design in ``make ci`` and on the final
-       layout in ``make signoff`` (seen failing on a layout with 44.3%
-       SLVT)
+     - ``check-slvt`` on the final layout in ``make signoff`` (seen failing
+       on a layout with 44.3% SLVT); in ``make ci`` it runs on the placed
+       design, ahead of the step, so there it guards only against SLVT from
+       synthesis or placement repair
    * - DR38
      - At 800 ps the chain unit's cycle 2 has 530 ps without the field
        macros' clock lead, less than the trial placement used, so it could

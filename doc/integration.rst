@@ -369,7 +369,7 @@ each rail on a 43.2 x 40 um staggered pitch with the two rails offset:
 Each bump feeds its strap at three points across its 16 um pad (84 points for
 VDD and 54 for VSS, listed in the sign-off configuration). The chip must
 connect its grid to the macro's straps at those bumps or more densely. The
-static drop inside the macro is then at most 1.51% (10.6 mV, R38; 1.60% in
+static drop inside the macro is then at most 1.51% (10.6 mV on VSS, R38; 1.60% in
 1.2 and 1.3), within the 3% that is
 the macro's share of the chip's budget; the chip's own drop up to the bumps
 adds to it.
@@ -524,7 +524,7 @@ table; ``runs/`` holds the record of each run.
      - 1.40% (9.8 mV, VSS; VDD 1.38%)
      - 1.60% (11.2 mV, VSS)
      - 1.60% (11.2 mV, VSS)
-     - 1.51% (10.6 mV)
+     - 1.51% (10.6 mV, VSS; VDD 1.42%)
    * - Power on the workload, TT
      - recorded
      - 109.8 mW

@@ -373,7 +373,7 @@ Each run has its record beside this page.
      - 60,557
      - Where 800 ps fails; ``release_1_4.rst``
    * - R37
-     - 084bcd1
+     - before 084bcd1
      - synthesis at 800 ps, SLVT step after the first repair (no first-cells list), route, ECO round; sign-off's slack, electrical and clock groups
      - +19.4 (sign-off)
      - 0
@@ -389,7 +389,7 @@ Each run has its record beside this page.
      - +19.2 (sign-off)
      - 0
      - +8.8 (sign-off)
-     -
+     - 0
      - 0
      - 11,764
      - 60,164

@@ -10,7 +10,9 @@ R36: where 800 ps fails, before anything changes
 ------------------------------------------------
 
 Release 1.3's start layout (the routed layout of release 1.2, DEF SHA-256
-``80d5e775...``, which 1.3's make rebuilds before its metal-only ECO) was timed
+``80d5e775...``, which 1.3's make rebuilds before its metal-only ECO; the
+hash was taken of the DEF in the build folder before the run, and R28's
+sign-off report names the same DEF for the SPEF used here) was timed
 with the core clock at 800 ps and everything else as it was: the constraints of
 1.3's commit with only ``core_period`` changed from the 1.125 GHz value to
 800, so the crossing bound stayed at its old value. Parasitics are sign-off's
@@ -195,14 +197,15 @@ R37: synthesis at 800 ps and the SLVT step, no RTL change
 
 R36 asked for about 40 ps. Before touching the RTL we rebuilt the layout
 from 1.3's RTL with the period at 800 ps (commit 89a83eb) and SLVT loaded for
-timing but barred from synthesis and repair, with the SLVT step of commit
-084bcd1 in its first form: after the tree and the first repair, LVT cells on
-paths short of 30 ps take their SLVT twins, worst first, within 30% of the
-standard cells. This run had no list of cells to take first.
+timing but barred from synthesis and repair, with the SLVT step in the
+form that commit 084bcd1 then recorded, but without its list of cells to take
+first: after the tree and the first repair, LVT cells on paths short of 30 ps
+take their SLVT twins, worst first, within 30% of the standard cells. The run
+was made from the working tree before that commit.
 
 Synthesis at 800 ps gave 46,358 cells by its own count, with -52.3 ps by
 ideal clocks and fan-out wires before any repair.
-After placement and repair the estimate read +15.9 ps of setup. After the
+After placement and repair the estimate read +14.7 ps of setup. After the
 tree and the first repair (LVT only), 259 cells were still short of 30 ps;
 the step swapped them (0.4% of 58,315 standard cells), and the estimate then
 read +9.1 ps before hold repair. Routed and extracted by our own script, the
@@ -256,12 +259,15 @@ The SLVT step now takes the chain unit's cycle 2 first: every cell on a path
 from the field macros' read data to the accumulator takes SLVT before the
 step looks at slack (``SLVT_FIRST``), since that loop sets the clock and
 cannot be pipelined. The run rebuilt the layout from commit 357ba2c's sources
-in the main build and signed it off with ``make signoff SIGNOFF_ARGS=--record``:
+in the main build (synthesis was taken over unchanged from an earlier build
+of the same inputs) and signed it off with ``make signoff SIGNOFF_ARGS=--record``:
 ``SIGNOFF PASS mvr: 29 passed; not applicable: antenna, rebuilt, levels,
 faults, record``, with ``lock`` passed against the locked bench and limits,
 ``frozen`` 4/4 against release 1.0's pins, and the goal ``period_ns`` at most
 0.800 met. The final netlist was proved equal to the RTL at 2,189 compare
-points. Of the own checks, every one passed on the final layout but the
+points. The own checks ran after sign-off with the scripts of the working tree, which
+by then held ``check-abstract`` and the SLVT check's table by unit (commits
+cc193dd and 85dddea). Every one passed on the final layout but the
 views check, whose ports session read only the LVT cell views and stopped on
 the first SLVT cell of the netlist (``LEF master INVx2_ASAP7_75t_SL not
 found``), so ``make signoff`` ended with status 2 after 2,418 s. The session
@@ -271,9 +277,15 @@ offsets of 18.5 ps (``clk``) and 7.6 ps (``pclk``) at SS. The layout is byte for
 084bcd1 in a separate work tree made (DEF SHA-256 ``190542d7...``), so the
 flow repeats.
 
-In the SLVT step, 184 of the 218 cells on cycle 2's paths took SLVT first
-(the others were flops or already fast), and then 259 cells short of 30 ps:
-443 in all, 0.7% of the standard cells, against a budget of 30%.
+In the SLVT step, the 184 logic cells on cycle 2's paths took SLVT first, and
+then 259 cells short of 30 ps: 443 in all, 0.8% of the 58,315 standard cells
+at the step (0.7% of 60,164 in the final layout), against a budget of 30%.
+The step's count of 218 cells on those paths takes in the 32 accumulator
+flops and the two field macros. The flops have SLVT twins, but round 0
+compares the timer's names of the cells on the paths with the database's
+names of the candidates, and a name with brackets is written differently in
+the two, so no accumulator flop was taken first; four took SLVT in round 1 by
+their slack. The step's message overstates what round 0 could take.
 
 .. code-block:: text
 
