@@ -333,7 +333,7 @@ that covers each case.
        release still needs sign-off's mutant bars
      - ``lock`` in the ``--record`` runs R38 and R40 (a clone, as in CI and
        the release run, has no locked files to compare); mutants in R38 (no
-       survivor, so ``tb/pending`` holds no row)
+       survivor, so ``tb/pending`` needs no row)
    * - DR36
      - The core period was set in more files than one (two SDC files, the
        crossing bound, the views check, the hand-off readme, ``design.json``

@@ -375,7 +375,7 @@ Hold is at or above the flow's 5 ps margin at every endpoint: the worst,
 (``top[687]`` to ``top[1519]``) in both modes. The power figure is at 1.25 GHz
 with the specification's SRAM estimates, which were given for 1.125 GHz and
 are not scaled. Mutants were drawn again on the locked bench, 30 and 20, with
-no survivor, so ``tb/pending`` holds no row; coverage is 100% of lines and
+no survivor, so ``tb/pending`` needs no row; coverage is 100% of lines and
 99.47% of branches. The bench runs at 800 ps through ``+period_ns``, and the
 workload takes 8.0 cycles a block.
 
@@ -458,3 +458,50 @@ still checks two cycles. It failed on a copy of the RTL whose sum lands a
 cycle late (``hop_latency`` fired in the ``basic`` run). The luma macros'
 lead pays part of their inputs' 50 ps hold time, as in 1.2; the field macros'
 lead serves cycle 2 of the hop, which now meets 800 ps without it.
+
+R39: the release run
+--------------------
+
+A clean clone of commit 9d611d7, which records R38's rows, ran ``make signoff
+SIGNOFF_ARGS=--release`` with an empty HOME and exited 0 after 2,765 s, with
+CI beside it (``make ci`` passed in 728 s) and a first try of R40:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mvr: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   flow-equivalence-final: PASS, 2189 compare points proved in 21 s
+   PASS clock-tree: clk over 18045 sinks, 337 ps insertion and 49 ps skew at slow, 209 ps insertion and 33 ps skew at fast (limits 350 ps, 80 ps)
+   PASS clock-slew: every clock pin within its limit; worst clock-pin slew 65.9 ps (slow, func) over 6 corners and modes
+   PASS slvt-share: 0.7% of 60164 cells are SLVT (limit 32%; LVT 59721, RVT 0, SLVT 443)
+   PASS views: 30 ports of 913 bits alike in the abstract, both models and the netlist, every pin on its edge (M4, M5, M6, M7); ...
+   PASS abstract: mvr.lef is release 1.3's (SHA-256 7cd52cd5...)
+
+It rebuilt release 1.0's pins from commit 1ba5869 and judged ``frozen``
+against them, met the goal ``period_ns`` at most 0.800, and found every one
+of R38's sixteen recorded figures again. Every own check passed on the final
+layout (SRAM models, four-state reset on the RTL and the final netlist, scan
+shift through all 16 chains, clock tree, clock-pin slew, SLVT share, outline,
+pin edges, views and the LEF abstract). The final DEF is byte for byte R38's
+(SHA-256 ``190542d7...``). ``lock`` does not apply in a clone; R38 and R40
+judged it.
+
+What went unchecked
+-------------------
+
+- Sign-off's DRC drew 87 of the die's 435 windows in R38 and R39 (the same
+  draw), and the markers of 13 rules that stock blocks also break were not
+  judged. The layout is new, so no earlier draw covers the rest of it.
+- ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted.
+- The SRAM views are typical only, derated by 10%, and their power is the
+  specification's estimate for 1.125 GHz, not scaled to 1.25 GHz. Power
+  leaves out glitches.
+- ``rtl`` rests 21 of 55,481 compare points on 20,000 random cycles; the
+  final netlist's proof (2,189 points) covers them.
+- The fill beside SLVT cells is SLVT, since the filler placement stops
+  without SLVT fillers (DPL-0050 in the router's notes).
+- No register was added to the hop, so the plan's phase table and the field
+  macros' collision assertions were not exercised at a new depth.
+- The bench is locked, so its known gaps stay as in 1.3 (the README lists
+  them).
