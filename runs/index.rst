@@ -394,6 +394,28 @@ Each run has its record beside this page.
      - 11,764
      - 60,164
      - SIGNOFF PASS at 800 ps; views check fixed and run again; ``release_1_4.rst``
+   * - R39
+     - 9d611d7
+     - clean clone, whole sign-off with ``--release``, proof, own checks
+     - +19.2 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 11,764
+     - 60,164
+     - Release 1.4; ``release_1_4.rst``
+   * - R40
+     - 9d611d7
+     - whole sign-off with ``--record`` beside the locked files, proof, own checks
+     - +19.2 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 11,764
+     - 60,164
+     - ``lock`` on the release commit; ``release_1_4.rst``
 
 RTL freeze
 ----------

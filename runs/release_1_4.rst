@@ -486,6 +486,30 @@ pin edges, views and the LEF abstract). The final DEF is byte for byte R38's
 (SHA-256 ``190542d7...``). ``lock`` does not apply in a clone; R38 and R40
 judged it.
 
+R40: the release commit recorded in the main checkout
+-----------------------------------------------------
+
+R38 ran on the sources of commit 357ba2c, and its rows were committed in
+9d611d7 together with scripts and documents that sign-off does not read. So
+that the release commit itself passes ``lock`` against the locked bench, a
+work tree of commit 9d611d7 beside the main checkout (so that the locked
+files are found where ``signoff lock`` looks for them) ran ``make signoff
+SIGNOFF_ARGS=--record``. A first try, started beside the release run R39,
+was stopped by the machine for lack of memory after 16 minutes of sign-off
+(two whole sign-off runs at once did not fit in 48 GB); the second ran alone:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mvr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   flow-equivalence-final: PASS, 2189 compare points proved in 19 s
+
+It exited 0 after 2,201 s. The figures it wrote left ``runs/signoff.csv`` as
+9d611d7 has it, the DEF is R38's (``190542d7...``), and every own check
+passed as in R39.
+
 What went unchecked
 -------------------
 
