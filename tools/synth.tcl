@@ -46,7 +46,11 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# A weight on power (1% of power worth 1% of area) has the gates chosen for power: the registers of
+# one enable share a gate, with the tree that layout builds behind it, in place of small gates of four
+# to seven registers, each a sink of the ungated tree (1,157 gates in release 1.4, 67 with the weight).
+# Without an activity dump the inputs are taken to toggle at random.
+synthesize -power 1 -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist -flat $out/mvr.v
 write_hints $out/hints
