@@ -83,30 +83,49 @@ proc slvt_swap {} {
       if {![llength $from_pins] || ![llength $to_pins]} {
         utl::error FLW 984 "SLVT swap: no pins match '$from' or '$to'."
       }
+      # The timer escapes brackets and dollars in its names, and the database does not: cells are
+      # compared by their database names.
       foreach cell [all_fanout -flat -only_cells -from $from_pins] {
-        set on_path([get_full_name $cell]) 1
+        set on_path([[sta::sta_to_db_inst $cell] getName]) 1
       }
       foreach cell [all_fanin -flat -only_cells -to $to_pins] {
-        set name [get_full_name $cell]
-        if {$name ne "" && [info exists on_path($name)]} {
+        set name [[sta::sta_to_db_inst $cell] getName]
+        if {[info exists on_path($name)]} {
           dict set first $name 1
         }
       }
     }
+    if {![dict size $first]} {
+      utl::error FLW 986 "SLVT swap: no cell lies on a path from '$from' to '$to'."
+    }
     set left {}
+    set named 0
+    set registers {}
     foreach candidate $candidates {
       lassign $candidate inst twin outputs
-      if {[dict exists $first [$inst getName]] && $taken < $allowed} {
+      if {[dict exists $first [$inst getName]]} {
+        incr named
+        if {$taken >= $allowed} {
+          utl::error FLW 987 "SLVT swap: the cells named first exceed the budget of $allowed cells."
+        }
         $inst swapMaster $twin
         puts $report "0\t[$inst getName]\t[$twin getName]\tfirst"
         incr taken
+        if {[string match SDF* [$twin getName]]} {
+          lappend registers [$inst getName]
+        }
       } else {
         lappend left $candidate
       }
     }
     set candidates $left
     estimate_parasitics -placement
-    utl::info FLW 985 [format "SLVT swap round 0: %d cells on the paths named first, %d swapped." [dict size $first] $taken]
+    # The rest of the cells on the paths are SLVT already or have no twin (macros, clock gates).
+    utl::info FLW 985 [format "SLVT swap round 0: %d cells on the paths named first, %d of them LVT with a twin,\
+ %d swapped, %d of these registers." [dict size $first] $named $taken [llength $registers]]
+    foreach name [lsort -dictionary $registers] {
+      utl::info FLW 988 "SLVT swap round 0: register $name taken."
+    }
   }
 
   for {set round 1} {$round <= $rounds && $taken < $allowed} {incr round} {
