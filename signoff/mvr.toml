@@ -19,6 +19,14 @@ gds = "$layout/mvr.gds"
 figure = "period_ns"
 max = 0.800
 
+# the standard cells' power on the workload at 1.25 GHz: sign-off's total less the SRAMs' (their model's
+# clock-pin energy and the specification's estimate), since the chip budgets its own compiled memories;
+# release 1.4 drew 27.8 mW (runs/power_1_4.rst)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mvr_func.sdc"]
