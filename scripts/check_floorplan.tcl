@@ -71,9 +71,14 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
+# The outline was sized for the target with the first netlist and frozen at RTL freeze (checked above
+# against the settings), so a later netlist may start below the target: release 1.5's synthesis, with
+# fewer clock gates and buffers, starts at 53.3%. A netlist that starts more than half a point above
+# the target has outgrown the frozen outline.
 set target [dict get $settings FLOORPLAN_UTILIZATION]
-if {abs($utilization - $target) > 0.005} {
-  fail [format "utilization: %.1f%% at the start, against %.1f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
+if {$utilization > $target + 0.005} {
+  fail [format "utilization: %.1f%% at the start, over the %.1f%% that the frozen outline was sized for" \
+    [expr {100 * $utilization}] [expr {100 * $target}]]
 }
 
 # macros: upright orientations, the luma pairs facing across their channels, the field pair in the
