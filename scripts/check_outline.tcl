@@ -1,5 +1,8 @@
-# Outline of the final layout LAYOUT_DEF: twice as wide as tall, and sized for the starting utilization
-# of the synthesized netlist SYNTH_NETLIST.
+# Outline of the final layout LAYOUT_DEF: the die frozen in the flow settings, twice as wide as tall,
+# and room in it for the synthesized netlist SYNTH_NETLIST at the starting utilization. The outline was
+# sized for the target with the first netlist and frozen at RTL freeze, so a later netlist may start
+# below the target (release 1.5's synthesis, with fewer clock gates and buffers, starts at 53.3%); one
+# that starts more than half a point above it has outgrown the outline.
 
 source [file join [file dirname [info script]] layout_read.tcl]
 
@@ -61,8 +64,26 @@ set problems {}
 if {[$die dx] != 2 * [$die dy]} {
   lappend problems "not twice as wide as tall"
 }
-if {abs($start_pct - $target_pct) > $tolerance_pct} {
-  lappend problems "starting utilization off by more than $tolerance_pct points"
+if {$start_pct > $target_pct + $tolerance_pct} {
+  lappend problems "starting utilization over the target by more than $tolerance_pct points"
+}
+# the die of the flow settings, frozen at RTL freeze
+set config [open [file join [file dirname [info script]] .. flow config.mk]]
+set frozen {}
+foreach line [split [read $config] \n] {
+  regexp {^export\s+DIE_AREA\s*=\s*(.*?)\s*$} $line -> frozen
+}
+close $config
+if {[llength $frozen] != 4} {
+  lappend problems "no DIE_AREA in the flow settings"
+} else {
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  foreach value $frozen corner $die_box {
+    if {abs($value * $dbu - $corner) > 0.5} {
+      lappend problems "die [lmap c $die_box {expr {double($c) / $dbu}}] um is not the frozen $frozen"
+      break
+    }
+  }
 }
 if {[llength $problems]} {
   puts "FAIL outline: $figure: [join $problems {, }]"
