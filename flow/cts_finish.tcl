@@ -48,7 +48,10 @@ foreach inst [$block getInsts] {
 # leaf and every flop on it. The buffer hangs on the tap within 40 um whose arrival, plus about
 # 20 ps through the buffer at the slow corner, comes MACRO_CLOCK_LEAD before the earliest flop that
 # drives the SRAM's inputs. The early clock pays part of the SRAM's 50 ps hold time, which would
-# otherwise take several hold buffers on every input in the channels.
+# otherwise take several hold buffers on every input in the channels. A tap serves two SRAM buffers
+# at most: with the clock gates nearer the root (release 1.5) the ungated tree has fewer buffers, and
+# with one buffer a tap a bank found only a tap 38 ps after its aim and became the latest sink of the tree
+# (342.5 ps at SS in R42, against 350 ps of insertion allowed).
 set lead $::env(MACRO_CLOCK_LEAD)
 set buffer_delay 20.0
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
@@ -74,7 +77,7 @@ foreach {name net_name} $::sram_clocks {
   foreach tap $taps {
     lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {[dict exists $used $net] || $distance > 40} {
+    if {([dict exists $used $net] && [dict get $used $net] >= 2) || $distance > 40} {
       continue
     }
     set cost [expr {abs($arrival + $buffer_delay - ($earliest - $lead))}]
@@ -86,7 +89,7 @@ foreach {name net_name} $::sram_clocks {
     utl::error FLW 931 "Clock tree: no tap of clk within 40 um of $name."
   }
   lassign $best cost tap_net arrival distance
-  dict set used $tap_net 1
+  dict incr used $tap_net
 
   # The buffer stands just off the pin edge, where the legalizer finds it a site.
   set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
