@@ -213,6 +213,183 @@ foreach lead {built zero} {
       -fields {slew cap fanout} >> $out/hop_$corner.txt
   }
 }
+# Clock gates in the tree: each gate's cell, the arrival at its clock input and output (midway between
+# early and late, as the registers' mean is), the registers behind it and the latest of their
+# arrivals; then the registers' arrivals behind gates against those on the ungated tree, which is what
+# gating costs in insertion.
+# whether a net carries clk through buffers alone, with no gate on the way
+proc plain_clock_net {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+proc rise_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk]} {
+    return ""
+  }
+  return [expr {[lindex [dict values [dict get $found clk]] 0] * 1e12}]
+}
+set gate_report [open $out/clock_gates_$corner.txt w]
+puts $gate_report [format "registers' mean clock arrival %.1f ps" $mean]
+puts $gate_report [format "%-52s %-20s %8s %8s %8s %10s %10s" gate cell "in ps" "out ps" "delay" registers "latest ps"]
+set gated_arrivals {}
+set gate_count 0
+foreach inst [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $inst ref_name]]} {
+    continue
+  }
+  set clock_in [get_pins -of_objects $inst -filter "name == CLK"]
+  set clock_out [get_pins -of_objects $inst -filter "name == GCLK"]
+  set in [rise_arrival $clock_in]
+  if {$in eq "" || [llength $clock_out] != 1} {
+    # spare gates and gates of pclk
+    continue
+  }
+  set out_arrival [rise_arrival $clock_out]
+  # the clock pins behind the gate, through the tree's buffers
+  set registers {}
+  set nets [list [$clock_out net]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_cell [get_property [$load instance] ref_name]
+      if {[string match BUF* $load_cell] || [string match INV* $load_cell]} {
+        lappend nets [[get_pins -of_objects [$load instance] -filter "direction == output"] net]
+      } elseif {[get_property $load lib_pin_name] eq "CLK"} {
+        lappend registers $load
+      }
+    }
+  }
+  set latest 0.0
+  set behind 0
+  foreach pin $registers {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match SDF* $cell] && ![string match DFF* $cell]} {
+      continue
+    }
+    set arrival [rise_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    incr behind
+    set latest [expr {max($latest, $arrival)}]
+    lappend gated_arrivals $arrival
+  }
+  incr gate_count
+  puts $gate_report [format "%-52s %-20s %8.1f %8.1f %8.1f %10d %10.1f" [get_full_name $inst] \
+    [get_property $inst ref_name] $in $out_arrival [expr {$out_arrival - $in}] $behind $latest]
+}
+set all_arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [get_property [$pin instance] ref_name]
+  if {![string match SDF* $cell]} {
+    continue
+  }
+  set arrival [rise_arrival $pin]
+  if {$arrival ne ""} {
+    lappend all_arrivals $arrival
+  }
+}
+proc stats {values} {
+  set sorted [lsort -real $values]
+  set total 0.0
+  foreach v $values { set total [expr {$total + $v}] }
+  return [format "%6d registers, earliest %6.1f, mean %6.1f, latest %6.1f ps" [llength $values] \
+    [lindex $sorted 0] [expr {$total / max(1, [llength $values])}] [lindex $sorted end]]
+}
+puts $gate_report "\n$gate_count gates of clk"
+puts $gate_report "behind gates:  [stats $gated_arrivals]"
+puts $gate_report "all registers: [stats $all_arrivals]"
+
+# spare flops on their leaves: each must hang on a plain (ungated) leaf of clk; the distance is from
+# the leaf buffer's origin to the flop's clock pin
+set spare_count 0
+set farthest 0.0
+set gated_spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_sdff* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  set driver NULL
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "spare flop [$inst getName] hangs on no clock buffer"
+  }
+  if {![plain_clock_net $net]} {
+    incr gated_spares
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$driver getLocation] x y
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+  incr spare_count
+}
+puts $gate_report [format "spare flops: %d on leaves of clk, %d of them behind a gate, the farthest %.1f um from its leaf buffer" \
+  $spare_count $gated_spares $farthest]
+
+# SRAM clock buffers on their taps: each tap must carry clk through buffers alone (cts_finish.tcl
+# takes one within 40 um of the SRAM's clock pin, two SRAMs to a tap at most)
+set sram_count 0
+set gated_taps 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set buffer NULL
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    error "SRAM [$inst getName] has no clock buffer"
+  }
+  set tap_net [[$buffer findITerm A] getNet]
+  if {![plain_clock_net $tap_net]} {
+    incr gated_taps
+  }
+  set tap NULL
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap [$iterm getInst]
+    }
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$tap getLocation] x y
+  set farthest [expr {max($farthest, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+  incr sram_count
+}
+puts $gate_report [format "SRAM clock buffers: %d, %d of them on a gated tap, the farthest tap buffer %.1f um from its SRAM's clock pin" \
+  $sram_count $gated_taps $farthest]
+close $gate_report
+
 # The pixel intake's hold, bit by bit, at the fast corner: what the data path from each pix_ input
 # must take, split into the capture register's clock offset from the registers' mean arrival (which
 # the input budget counts from), on-chip variation (the late derate on the capture clock, against the
