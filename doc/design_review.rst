@@ -7,7 +7,9 @@ faults that they could show. DR1 to DR15 are that review's findings. A second
 review of the plan found DR16 to DR21, which the specification fixes.
 DR29 is the change of release 1.3, and DR30 to DR34 are the findings of the
 review of that job, made before it started. DR35 to DR39 are the findings of
-the review of the 1.25 GHz grade (release 1.4), made before it started. The
+the review of the 1.25 GHz grade (release 1.4), made before it started, and
+DR40 to DR44 those of the review of release 1.5's power work, made before
+it started. The
 last column names the testbench run (``+test=NAME``) or the sign-off check
 that covers each case.
 
@@ -377,3 +379,51 @@ that covers each case.
        window columns
      - The plan's derived sizes and margins; the bench's workload run
        measures 8 cycles a block at 800 ps (R38)
+   * - DR40
+     - A mutant that survives on the new RTL would be met by listing it in
+       ``tb/pending`` under a bar that still passes, which hides it
+     - Minor
+     - A survivor is named in the run record with the test that would catch
+       it and proposed as a change to the locked bench; ``tb/pending`` gets
+       a row only where a bar itself is missed
+     - Mutants in the ``--record`` run of release 1.5 (R42); the RTL did not
+       change for 1.5
+   * - DR41
+     - Gates moved toward the root could take the taps that the SRAMs' clock
+       buffers and the spare flops need on the ungated tree
+     - Minor
+     - ``flow/cts_finish.tcl`` takes an SRAM's tap and a spare flop's leaf
+       only where the net carries ``clk`` through buffers alone; the grade
+       report checks each of them on the final layout
+     - ``make timing-grade`` on R42's layout (clock gates report: every SRAM
+       clock buffer and spare flop on an ungated tap); the SRAM leads in the
+       same report
+   * - DR42
+     - Hold buffers on the pixel intake were taken to be bounded by the skew
+       cap, while the port registers' clock may move only within sign-off's
+       port-register window
+     - Minor
+     - The power record splits each pixel input's hold need at FF into clock
+       offset, OCV, uncertainty and hold time, and bounds the lever by the
+       window
+     - ``runs/power_1_4.rst`` (R41, and the grade report's pixel hold split
+       on release 1.4's layout); sign-off's ``clocks`` check of the port
+       registers in R42
+   * - DR43
+     - A power goal with no bound behind it, on a workload that has few idle
+       cycles, could ask for more than gating can give
+     - Minor
+     - The power record bounds each lever from sign-off's own figures before
+       any layout work, and ranks them
+     - ``runs/power_1_4.rst`` (R41: bounds add up to well over the 2.8 mW
+       asked); the goal ``cell_power_mw`` in R42
+   * - DR44
+     - A goal on total power would move with the SRAMs' unscaled estimate
+       and their model's clock-pin energy, which the chip's own memories
+       replace
+     - Minor
+     - The goal is ``cell_power_mw = power_mw - macro_power_mw``; the SRAMs'
+       clock pins stay ungated; the integration notes split the SRAM figure
+       into the model's energy and the estimate and give the accesses per
+       block
+     - Sign-off's ``goals`` in R42; ``doc/integration.rst``

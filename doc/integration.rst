@@ -12,7 +12,21 @@ figures below are in the Novaculite-MVR design plan.
 Placement
 ---------
 
-Release 1.4 is the 1.25 GHz grade of release 1.3: the same function and
+Release 1.5 is release 1.4 with the standard cells' power on the workload cut
+from 27.8 to 22.65 mW: the same function, RTL, period (800 ps), size, ports,
+pins, pin order and pin shapes, implemented anew with synthesis weighted for
+power, so that the registers of one enable share one clock gate. Sign-off's
+``frozen`` check holds the ports, pins, pin order and outline against the
+pins of release 1.0, and ``make checks`` fails unless the LEF abstract is byte
+for byte 1.3's (``check-abstract``, SHA-256 ``7cd52cd5...``); both passed on
+release 1.5, so the chip keeps its abstract. The netlist, timing models,
+parasitics, scan chain list and spare list are new (see Hand-off views), and
+the chains are stitched anew, so 1.4's scan patterns no longer apply. Latency
+and the ports' behaviour are unchanged: a block takes the same number of core
+cycles, one block every 8, and an APB access the same number of ``clk`` and
+``pclk`` cycles.
+
+Release 1.4 was the 1.25 GHz grade of release 1.3: the same function and
 RTL, implemented anew at 800 ps on the same floorplan, with the size, ports,
 pins, pin order and pin shapes of releases 1.0 to 1.3. Sign-off's ``frozen``
 check holds the ports, pins, pin order and outline against the pins of
@@ -130,38 +144,42 @@ matched arrival. The timing model states the macro's own insertion delay.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R38, release 1.4)
+   * - Figure (R43, release 1.5)
      - SS
      - TT
      - FF
    * - Mean ``clk`` arrival at the registers (sign-off)
-     - 317 ps
-     - 238 ps
-     - 194 ps
+     - 321 ps
+     - 245 ps
+     - 202 ps
    * - Latest ``clk`` arrival over registers and SRAM clock pins
-     - 337 ps
+     - 340 ps
      -
-     - 209 ps
+     - 215 ps
    * - Skew over registers and SRAM clock pins
-     - 49 ps
+     - 55 ps
      -
-     - 33 ps
+     - 35 ps
    * - Port registers against the mean arrival, worst (sign-off)
-     - 8.4 ps
+     - 8.3 ps
      -
      -
    * - Mean ``pclk`` arrival at the registers (sign-off)
-     - 178 ps
-     - 136 ps
-     - 111 ps
+     - 154 ps
+     - 118 ps
+     - 98 ps
 
-Each SRAM's clock pin is clocked ahead of the registers' mean, 19 to 34 ps
-at SS in R38, which is most of the skew. For the eight luma macros the lead
-pays part of their inputs' hold time; for the two field macros it serves the
-chain unit's loop, the read in one cycle and the add into the accumulator in
-the next (``runs/release_1_4.rst`` lists each macro). The worst clock-pin
-transition is 65.9 ps at SS against the constraints' 70 ps clock-path
-limit, and 44.4 ps at the register pins at TT against sign-off's 60 ps.
+Each SRAM's clock pin is clocked ahead of the registers' mean, the luma
+macros by 18 to 22 ps and the field macros by 41 ps at SS in R43, which is
+most of the skew. For the eight luma macros the lead pays part of their
+inputs' hold time; for the two field macros it serves the chain unit's loop,
+the read in one cycle and the add into the accumulator in the next
+(``runs/release_1_5.rst`` lists each macro). From release 1.5 most registers
+sit behind clock gates of the macro's own (342, ICGx1) with a tree behind
+each; the trees are balanced against the ungated registers, so the chip sees
+only the macro's insertion. The worst clock-pin transition is 57.4 ps at SS
+against the constraints' 70 ps clock-path limit, and 41.8 ps at the register
+pins at TT against sign-off's 60 ps.
 
 Streams
 -------
@@ -300,10 +318,10 @@ clock ports run at 10 ns. In functional operation both are 0. Clock gates take
 ``scan_en`` as their test enable, so every gated flop shifts. The chains are
 inserted by the layout flow. ``mvr_scan_chains.txt`` in the views lists each
 chain (ports, clock, length and whether it inverts) and every cell in shift
-order with its polarity, for pattern generation. Release 1.4 stitches every
-chain anew from its own placement, so the patterns of 1.3 (whose chains 6 and
-9 took the ECO's two flops) no longer apply and must be generated again from
-1.4's chain list. Scan flops shift out of their
+order with its polarity, for pattern generation. Releases 1.4 and 1.5 stitch every
+chain anew from their own placement, so the patterns of 1.3 (whose chains 6
+and 9 took the ECO's two flops) and of 1.4 no longer apply and must be
+generated again from 1.5's chain list. Scan flops shift out of their
 inverting output, so a chain inverts where its count of inversions is odd;
 the file gives the result for each chain.
 
@@ -318,10 +336,10 @@ functional and shift modes only, so capture at speed is not covered.
 Spare cells
 -----------
 
-The layout holds 608 spare cells in 32 groups for metal-only changes after
-tape-out, placed by the same plan as in 1.2 and all free in release 1.4
-(release 1.3 had used 11 of 1.2's for its change, which 1.4 carries in its
-RTL). The groups hold scan flops, clock gates, buffers,
+The layout holds 589 spare cells in 31 groups for metal-only changes after
+tape-out, placed by the same plan as in 1.2 (whose grid 1.4's placement had
+patched with a 32nd group, 608 cells) and all free in release 1.5 (release 1.3
+had used 11 of 1.2's for its change, which 1.4 and 1.5 carry in their RTL). The groups hold scan flops, clock gates, buffers,
 inverters, NAND, NOR, AOI22, OAI22, AO22 (a multiplexer with an inverter on its select), XOR and full
 adders, with a tie cell in each group. Every logic cell of the macro has a
 group within 30 um. ``mvr_spares.csv`` in the views lists each spare that is
@@ -369,20 +387,52 @@ each rail on a 43.2 x 40 um staggered pitch with the two rails offset:
 Each bump feeds its strap at three points across its 16 um pad (84 points for
 VDD and 54 for VSS, listed in the sign-off configuration). The chip must
 connect its grid to the macro's straps at those bumps or more densely. The
-static drop inside the macro is then at most 1.51% (10.6 mV on VSS, R38; 1.60% in
-1.2 and 1.3), within the 3% that is
+static drop inside the macro is then at most 1.49% (10.4 mV, R43; 1.51% in 1.4,
+1.60% in 1.2 and 1.3), within the 3% that is
 the macro's share of the chip's budget; the chip's own drop up to the bumps
 adds to it.
 
 The power on the workload run of the testbench (one block every 8 cycles,
-both clocks at speed, ``clk`` at 1.25 GHz) is 116.2 mW at TT (R38; 110.6 mW
-at 1.125 GHz in 1.2 and 1.3): 88.4 mW of it is the SRAMs, from their Liberty
-and the estimate below, 10.7 mW the clock network and 1.4 mW leakage. The
-SRAM estimate was given for 1.125 GHz and is not scaled to the grade. The
-figure leaves out glitches, since the activity comes from a simulation
-without cell delays, and the SRAMs' real power. Leakage at SS is several
-times that at TT. The 443 SLVT cells of 1.4 leak 7 uW of the standard cells'
-132 uW at TT (``scripts/slvt_leakage.py``).
+both clocks at speed, ``clk`` at 1.25 GHz) is 111.1 mW at TT (R43; 116.2 mW
+in 1.4, 110.6 mW at 1.125 GHz in 1.2 and 1.3). For the chip's own budget it
+splits as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - 1.5 (R43)
+     - 1.4 (R38)
+   * - Standard cells (the macro's own logic, clock tree and gates)
+     - 22.65 mW
+     - 27.80 mW
+   * - of which the clock network (tree buffers and gates)
+     - 6.09 mW
+     - 10.73 mW
+   * - of which leakage
+     - 0.10 mW
+     - 0.12 mW
+   * - SRAMs: the kit model's clock-pin energy (10 macros)
+     - 36.43 mW
+     - 36.40 mW
+   * - SRAMs: the specification's estimate, given for 1.125 GHz, not scaled
+     - 52.00 mW
+     - 52.00 mW
+
+Only the first line is the macro's: the chip replaces the SRAM abstracts
+with its own compiled memories and budgets their power from their accesses.
+The kit's model charges its clock pin on every edge whatever the chip
+enable, where compiled memories gate themselves on it, so the SRAMs' clock
+pins are left ungated here. On the workload each of the eight 256x128 window
+banks takes 4.00 reads and 2.18 writes of 128 bits a block, and each of the
+two 256x32 field macros 2.00 reads and 2.18 writes of 32 bits a block, all of
+them accesses that the function needs (``runs/power_1_4.rst``); at one block
+every 8 cycles that is 1.25 GHz / 8 = 156.25 M blocks a second at most.
+The figure leaves out glitches, since the activity comes from a simulation
+without cell delays. Leakage at SS is several times that at TT. The 533
+SLVT cells of 1.5 leak 9 uW of the standard cells' 118 uW at TT
+(``scripts/slvt_leakage.py``).
 
 The SRAM power is estimated at 6 mW for each of the eight 256x128 macros and
 2 mW for each of the two 256x32 macros, 52 mW in all. The cell power comes
@@ -396,13 +446,14 @@ an estimate.
 Hand-off views
 --------------
 
-``make signoff`` builds the views of release 1.4 into
-``build/flow/views``. The release views come from run R39, ``make signoff``
-in a clean clone of release 1.4. None of them is kept in the repository. The
+``make signoff`` builds the views of release 1.5 into
+``build/flow/views``. The release views come from run R44, ``make signoff``
+in a clean clone of release 1.5. None of them is kept in the repository. The
 LEF is byte for byte 1.3's and 1.2's (``check-abstract``), whose size, pins
 and pin shapes are those of releases 1.0 and 1.1. The GDS, netlist, chain
 list, spare list, SPEF, Liberty and SDC are new: the Liberty models are timed
-at 800 ps and the SLVT cells of 1.4 stand in the netlist. The SDC set the
+at 800 ps from release 1.5's layout, and its clock gates and SLVT cells stand
+in the netlist. The SDC set the
 core clock from one period, 800 ps.
 
 .. list-table::
@@ -446,10 +497,11 @@ the netlist together and holds them to one port list, with every pin on the
 edge that the interface gives it. It then times each model with the
 specification's budgets and compares each interface's worst boundary slack
 with flat timing of the netlist and SPEF, setup at SS and hold at FF. On the
-layout of release 1.4 (R38) the models show at most 0.5 ps less slack than
-flat timing (setup at SS) and 0.5 ps more (hold at FF) once a common offset
-is taken out for each clock: 18.5 ps for ``clk`` and 7.6 ps for ``pclk`` at
-SS, -7.5 ps and -3.6 ps at FF, within the limit of 5% of the core period
+layout of release 1.5 (R43) the models show at most 0.6 ps less slack than
+flat timing (setup at SS) and 3.0 ps more (hold at FF, at the check's bound)
+once a common offset is taken out for each clock: 9.2 ps for ``clk`` and
+7.6 ps for ``pclk`` at SS; on release 1.4 (R38) 0.5 and 0.5 ps with offsets
+of 18.5 and 7.6 ps at SS, -7.5 ps and -3.6 ps at FF, within the limit of 5% of the core period
 (40 ps). On release 1.2 (R28) the figures were 0.8 and 1.1 ps, with offsets
 of 9.0 and 7.8 ps at SS. That offset moves every input of its clock
 one way and every output the other: the model counts the budgets from its
@@ -464,17 +516,18 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.4 is signed off by the release run R39 in a clean clone of its
-commit, whose layout equals that of the ``--record`` run R38 in the main
-build (``runs/release_1_4.rst``). Release 1.3 (commit cbbe1e2) was signed off
+Release 1.5 is signed off by the release run R44 in a clean clone of its
+commit, whose layout equals that of the ``--record`` run R43 in the main
+build (``runs/release_1_5.rst``). Release 1.4 (commit 9d611d7) was signed off
+by R39. Release 1.3 (commit cbbe1e2) was signed off
 by R35, release 1.2 (commit 7bfb104) by R30, release 1.1 (commit 45ff189) by
 R23, and release 1.0 (commit 1ba5869) by R17. Releases 1.0 to 1.3 run the
-core clock at 1.125 GHz and 1.4 at 1.25 GHz. The README holds the targets
+core clock at 1.125 GHz, and 1.4 and 1.5 at 1.25 GHz. The README holds the targets
 table; ``runs/`` holds the record of each run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 12 12 12 14 14
+   :widths: 20 12 11 11 11 11 12 12
 
    * - Figure
      - Target
@@ -483,6 +536,7 @@ table; ``runs/`` holds the record of each run.
      - 1.2 (R28)
      - 1.3 (R33)
      - 1.4 (R38)
+     - 1.5 (R43)
    * - Setup slack, ``func`` at SS
      - at least 0
      - +54.9 ps
@@ -490,6 +544,7 @@ table; ``runs/`` holds the record of each run.
      - +47.6 ps
      - +46.8 ps
      - +19.2 ps at 800 ps
+     - +32.7 ps at 800 ps
    * - Hold slack, ``func`` and ``shift`` at FF
      - at least 0
      - +5.0 ps
@@ -497,6 +552,7 @@ table; ``runs/`` holds the record of each run.
      - +8.5 ps
      - +8.5 ps
      - +8.8 ps
+     - +5.2 ps
    * - Setup slack, ``shift`` at SS
      - at least 0
      - +155.6 ps
@@ -504,6 +560,7 @@ table; ``runs/`` holds the record of each run.
      - +226.4 ps
      - +226.7 ps
      - +180.9 ps
+     - +192.4 ps
    * - Clock insertion and skew at SS
      - at most 350 ps and 80 ps
      - 334 ps and 49 ps
@@ -511,8 +568,10 @@ table; ``runs/`` holds the record of each run.
      - 316 ps and 59 ps
      - 316 ps and 59 ps
      - 337 ps and 49 ps
+     - 340 ps and 55 ps
    * - Cycles per block on the workload
      - at most 8
+     - 8.0
      - 8.0
      - 8.0
      - 8.0
@@ -525,6 +584,7 @@ table; ``runs/`` holds the record of each run.
      - 1.60% (11.2 mV, VSS)
      - 1.60% (11.2 mV, VSS)
      - 1.51% (10.6 mV, VSS; VDD 1.42%)
+     - 1.49% (10.4 mV)
    * - Power on the workload, TT
      - recorded
      - 109.8 mW
@@ -532,6 +592,7 @@ table; ``runs/`` holds the record of each run.
      - 110.6 mW
      - 110.6 mW
      - 116.2 mW at 1.25 GHz
+     - 111.1 mW at 1.25 GHz, 22.65 mW of it standard cells
    * - Cells after synthesis
      - about 50,000
      - 46,470
@@ -539,6 +600,7 @@ table; ``runs/`` holds the record of each run.
      - 46,898
      - 46,697 (patched RTL; the layout keeps 1.2's cells)
      - 46,348 (synthesized at 800 ps)
+     - 45,061 (synthesized with a weight on power)
    * - SLVT share
      - at most 32%
      - 0%
@@ -546,9 +608,11 @@ table; ``runs/`` holds the record of each run.
      - 0%
      - 0%
      - 0.7%
+     - 0.9%
    * - DRC, LVS, routing
      - clean
      - clean
+     - clean (with the scope below)
      - clean (with the scope below)
      - clean (with the scope below)
      - clean (with the scope below)
@@ -559,19 +623,20 @@ Known weaknesses
 
 - The SRAMs are the kit's fakeram abstracts with typical-only timing and
   estimated power. Every figure on a path through a macro is an estimate.
-- Setup at SS is met by +19.2 ps at 800 ps and hold at FF by +8.8 ps in
-  the worst case (R38).
+- Setup at SS is met by +32.7 ps at 800 ps and hold at FF by +5.2 ps in
+  the worst case (R43), just over the flow's 5 ps margin.
 - DRC ran on 87 of the die's 435 windows of 10 um in each sign-off run.
   ASAP7 has no LVS deck: metal and vias were traced to the cells' pins, and
   no device was extracted.
-- Power leaves out glitches.
+- Power leaves out glitches, is counted at TT on one workload run, and its
+  SRAM part is the kit model's and the specification's estimate.
 - ``pix_tvalid`` and ``pix_tlast`` reach the ready flop of the window fill
   through three gates in the final netlist (DR26), since ``pix_tready`` must fall in the cycle after
   a full FIFO or a picture's last beat.
 - The timing models cover the functional mode only; shift is timed from the
   netlist and the shift SDC.
 - A spare clock gate has its clock pin tied and must be hung on a leaf net of
-  the tree by the ECO that uses it; the tree has 13 ps of its 350 ps
-  insertion left at SS (R38). All 608 spares of release 1.4 are free.
+  the tree by the ECO that uses it; the tree has 10 ps of its 350 ps
+  insertion left at SS (R43). All 589 spares of release 1.5 are free.
 - The fill beside SLVT cells is SLVT (two filler cells), since the filler
   placement gives a gap the implant of the cells beside it.

@@ -944,6 +944,17 @@ streams between the blocks see no skew between them, and our port registers
 sit at the mean arrival. Clock gates are part of the tree and take
 ``scan_en`` as their test enable. The APB clock has its own small tree.
 
+From release 1.5 synthesis puts the registers of one enable behind one gate:
+67 inferred gates serve 7,889 register bits, next to the 275 gates that the
+RTL places (the factor tables' 256 among them). Layout builds a tree behind
+each gate and balances it against the ungated registers, so the always-on
+tree reaches about 1,100 fewer sinks than in release 1.4, whose 1,157
+inferred gates each drove four to seven registers with a BUFx24 of the
+builder's behind them. The gates are ICGx1. The SRAMs' clock buffers and the
+spare flops take their taps on the ungated tree only. Power is counted on the
+standard cells alone, since the chip budgets its own memories; the reasons
+are in ``runs/power_1_4.rst``.
+
 Every pin of the clock network, from the root buffer through the clock gates
 to the register and macro clock pins, is held to a transition of 70 ps at the
 slow corner in both modes. Sign-off allows 60 ps at register clock pins at the

@@ -416,6 +416,72 @@ Each run has its record beside this page.
      - 11,764
      - 60,164
      - ``lock`` on the release commit; ``release_1_4.rst``
+   * - R41
+     - 9d611d7
+     - release 1.4's layout (R39's clone); sign-off's power group alone
+     -
+     -
+     -
+     -
+     -
+     - 11,764
+     - 60,164
+     - 116.2 mW, 27.8 of it standard cells; where it goes, ``power_1_4.rst``
+   * - P1
+     - 3454d89 with synthesis weighted for power
+     - work tree, whole flow; sign-off's power group alone
+     - +21.4 (flow)
+     - 0
+     - +8.2 (flow)
+     -
+     -
+     -
+     -
+     - 22.8 mW of standard cells; ``release_1_5.rst``
+   * - R42
+     - 1559a90
+     - whole sign-off with ``--record``, proof, own checks
+     - +23.7 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 11,130
+     - 57,018
+     - SIGNOFF PASS, 22.7 mW; own outline check failed, one SRAM tap late; ``release_1_5.rst``
+   * - P2
+     - 0d2cbd9 with a 60 um SRAM tap reach
+     - work tree, flow from the tree; clock checks
+     - +32.3 (flow)
+     - 0
+     - +7.4 (flow)
+     -
+     -
+     -
+     -
+     - skew 83 ps at SS, over 80; ``release_1_5.rst``
+   * - P3
+     - 0d2cbd9 with shared SRAM taps
+     - work tree, flow from the tree; clock checks
+     - +35.1 (flow)
+     - 0
+     - +8.8 (flow)
+     -
+     -
+     -
+     -
+     - 340 ps insertion, 55 ps skew at SS; ``release_1_5.rst``
+   * - R43
+     - 46267d3
+     - whole sign-off with ``--record``, proof, own checks
+     - +32.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 11,106
+     - 56,913
+     - SIGNOFF PASS, 22.65 mW of standard cells; ``release_1_5.rst``
 
 RTL freeze
 ----------

@@ -241,7 +241,7 @@ pixel inputs, the capture register's clock lies -5.6 to +7.9 ps from the registe
 (mean -1.1), on-chip variation adds 14.1 to 15.4 ps, the hold uncertainty 8.0 ps and the hold time
 -5.1 to 7.3 ps. The data path must take 16.4 to 36.6 ps (mean 25.6) and takes 35.3 to 69.1 ps (mean
 53.2), so every input holds 11 ps or more beyond its need. Only the clock offset can move, and only
-within sign-off's port-register window (5% of the period or 30 ps of the mean at ASAP7 with macros).
+within sign-off's port-register window (40 ps of the mean at 800 ps).
 
 SRAM accesses per block
 -----------------------
