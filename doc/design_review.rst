@@ -386,8 +386,9 @@ that covers each case.
      - A survivor is named in the run record with the test that would catch
        it and proposed as a change to the locked bench; ``tb/pending`` gets
        a row only where a bar itself is missed
-     - Mutants in the ``--record`` run of release 1.5 (R42); the RTL did not
-       change for 1.5
+     - Mutants in the ``--record`` runs of release 1.5 (R42 and R43: 100%
+       and 100% of control, no survivor, so ``tb/pending`` needs no row); the
+       RTL did not change for 1.5
    * - DR41
      - Gates moved toward the root could take the taps that the SRAMs' clock
        buffers and the spare flops need on the ungated tree
@@ -395,9 +396,10 @@ that covers each case.
      - ``flow/cts_finish.tcl`` takes an SRAM's tap and a spare flop's leaf
        only where the net carries ``clk`` through buffers alone; the grade
        report checks each of them on the final layout
-     - ``make timing-grade`` on R42's layout (clock gates report: every SRAM
-       clock buffer and spare flop on an ungated tap); the SRAM leads in the
-       same report
+     - ``check-clock-tree`` in R42 (one SRAM's tap 38 ps late, insertion 349
+       ps) and R43 (340 ps, after taps were shared); ``make timing-grade`` on
+       R43's layout (every SRAM clock buffer and spare flop on an ungated tap,
+       and each SRAM's lead)
    * - DR42
      - Hold buffers on the pixel intake were taken to be bounded by the skew
        cap, while the port registers' clock may move only within sign-off's
@@ -408,7 +410,7 @@ that covers each case.
        window
      - ``runs/power_1_4.rst`` (R41, and the grade report's pixel hold split
        on release 1.4's layout); sign-off's ``clocks`` check of the port
-       registers in R42
+       registers in R43 (8.3 ps from the mean)
    * - DR43
      - A power goal with no bound behind it, on a workload that has few idle
        cycles, could ask for more than gating can give
@@ -416,7 +418,7 @@ that covers each case.
      - The power record bounds each lever from sign-off's own figures before
        any layout work, and ranks them
      - ``runs/power_1_4.rst`` (R41: bounds add up to well over the 2.8 mW
-       asked); the goal ``cell_power_mw`` in R42
+       asked); the goal ``cell_power_mw`` in R42 and R43 (22.65 mW)
    * - DR44
      - A goal on total power would move with the SRAMs' unscaled estimate
        and their model's clock-pin energy, which the chip's own memories
@@ -426,4 +428,4 @@ that covers each case.
        clock pins stay ungated; the integration notes split the SRAM figure
        into the model's energy and the estimate and give the accesses per
        block
-     - Sign-off's ``goals`` in R42; ``doc/integration.rst``
+     - Sign-off's ``goals`` in R42 and R43; ``doc/integration.rst``

@@ -516,9 +516,9 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.5 is signed off by the release run R44 in a clean clone of its
-commit, whose layout equals that of the ``--record`` run R43 in the main
-build (``runs/release_1_5.rst``). Release 1.4 (commit 9d611d7) was signed off
+Release 1.5 (commit 1891a9e) is signed off by the release run R44 in a clean
+clone of its commit, whose layout equals that of the ``--record`` run R43 in
+the main build (``runs/release_1_5.rst``). Release 1.4 (commit 9d611d7) was signed off
 by R39. Release 1.3 (commit cbbe1e2) was signed off
 by R35, release 1.2 (commit 7bfb104) by R30, release 1.1 (commit 45ff189) by
 R23, and release 1.0 (commit 1ba5869) by R17. Releases 1.0 to 1.3 run the

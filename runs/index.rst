@@ -482,6 +482,28 @@ Each run has its record beside this page.
      - 11,106
      - 56,913
      - SIGNOFF PASS, 22.65 mW of standard cells; ``release_1_5.rst``
+   * - R44
+     - 1891a9e
+     - clean clone, whole sign-off with ``--release``, proof, own checks
+     - +32.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 11,106
+     - 56,913
+     - Release 1.5; ``release_1_5.rst``
+   * - R45
+     - 1891a9e
+     - whole sign-off with ``--record`` beside the locked files, proof, own checks
+     - +32.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 11,106
+     - 56,913
+     - ``lock`` on the release commit; ``release_1_5.rst``
 
 RTL freeze
 ----------

@@ -323,9 +323,54 @@ Spares: the plan's grid gave 31 groups and 589 cells, where 1.4's placement
 added one patch group (608 cells); every logic cell lies within 29.6 um of a
 group, and the 62 spare flops keep their clocks.
 
-The release run of the commit that records R43's rows, in a clean clone, and
-the ``--record`` run of that commit beside the locked files follow this
-record.
+R44: the release run
+--------------------
+
+A clean clone of commit 1891a9e, which records R43's rows, ran ``make signoff
+SIGNOFF_ARGS=--release`` with an empty HOME and exited 0 after 2,374 s, with
+CI beside it (``make ci`` passed in 736 s):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 193 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mvr: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   flow-equivalence-final: PASS, 2189 compare points proved in 19 s
+   PASS clock-tree: clk over 18043 sinks, 340 ps insertion and 55 ps skew at slow, 215 ps insertion and 35 ps skew at fast (limits 350 ps, 80 ps)
+   PASS slvt-share: 0.9% of 56913 cells are SLVT (limit 32%; LVT 56380, RVT 0, SLVT 533)
+   PASS abstract: mvr.lef is release 1.3's (SHA-256 7cd52cd5...)
+
+It rebuilt release 1.0's pins from commit 1ba5869 and judged ``frozen``
+against them, met both goals (``period_ns`` at most 0.800, ``cell_power_mw``
+22.65 mW against at most 25.0), and found every one of R43's recorded figures
+again. Every own check passed on the final layout: SRAM models, four-state
+reset on the RTL and on the final netlist, scan shift through all 16 chains
+(every gated flop shifts, so each gate opens on ``scan_en``), clock tree,
+clock-pin slew, SLVT share, outline, pin edges, views and the LEF abstract.
+The final DEF is byte for byte R43's (SHA-256 ``d51f24aa...``). ``lock`` does
+not apply in a clone; R43 and R45 judged it.
+
+R45: the release commit recorded beside the locked files
+--------------------------------------------------------
+
+R43 ran on the sources of commit 46267d3, and its rows were committed in
+1891a9e with records and documents that sign-off does not read. So that the
+release commit itself passes ``lock`` against the locked bench, a work tree of
+commit 1891a9e beside the main checkout ran ``make signoff
+SIGNOFF_ARGS=--record`` alone, after R44:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mvr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   flow-equivalence-final: PASS, 2189 compare points proved in 17 s
+
+It exited 0 after 2,325 s. The figures that it wrote left ``runs/signoff.csv``
+as 1891a9e has it, the DEF is R43's (``d51f24aa...``), and every own check
+passed as in R44.
 
 What went unchecked
 -------------------
