@@ -1,17 +1,23 @@
 # Novaculite-MVR: tests, layout and sign-off of the flat macro mvr, run from the repository's root.
+# LEVEL=mvr (the default) builds release 1.5's layout, LEVEL=mvr_c the derivative's smaller outline.
 
 SIGNOFF ?= signoff
-CONFIG := signoff/mvr.toml
+LEVEL ?= mvr
 
 # layout stages and the project's own checks
 include flow/flow.mk
 include flow/reference.mk
-CHECKS_DEF ?= $(project)/build/flow/final/mvr.def
-CHECKS_SYNTH_NETLIST ?= $(project)/build/flow/synth/mvr.v
+CONFIG := $(level_toml)
+CHECKS_DEF ?= $(final)/mvr.def
+CHECKS_SYNTH_NETLIST ?= $(synth_dir)/mvr.v
+CHECKS_DIR ?= $(if $(filter mvr,$(LEVEL)),$(project)/build/checks,$(work)/checks)
+VIEWS_DIR ?= $(handoff_dir)
+LEVEL_SETTINGS ?= $(patsubst $(project)/%,%,$(level_settings))
+export CHECKS_DEF CHECKS_SYNTH_NETLIST CHECKS_DIR VIEWS_DIR LEVEL_SETTINGS
 include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-parts ci-function ci-early check-period signoff signoff-run lock
+.PHONY: ci ci-parts ci-function ci-early ci-mvr_c check-period signoff signoff-run lock
 
 # every landing: the specification's checks of the sources, the flow through global placement,
 # equivalence of its netlist, the early sign-off of the placed DEF and the floorplan check
@@ -19,7 +25,11 @@ include scripts/checks.mk
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
 
-ci-parts: lock check-period ci-function ci-flow ci-early
+ci-parts: lock check-period ci-function ci-flow ci-early ci-mvr_c pin-list-mvr_c-check
+
+# the derivative's flow through global placement, its checks and its early sign-off, in its own folder
+ci-mvr_c:
+	$(MAKE) --no-print-directory LEVEL=mvr_c ci-flow ci-early
 
 # design.json's clock and bench runs carry the core period of constraints/mvr_period.sdc
 check-period:
@@ -42,4 +52,4 @@ signoff: $(reference_def) flow-final signoff-run
 
 # SIGNOFF_ARGS=--record after a change that moves the figures, --release for a release
 signoff-run: $(reference_def)
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/mvr
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)

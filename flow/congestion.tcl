@@ -6,7 +6,7 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] route_layers.tcl]
 set out $::env(VIEWS_DIR)
 
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 1 > $out/setup_ends_routed.txt

@@ -15,7 +15,25 @@ PYTHON ?= python3
 
 RTL_FILES ?= $(addprefix $(project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(project)/design.json"))["files"]))' 2>/dev/null))
 
+# The level: mvr, release 1.5's layout, or mvr_c, the same design in the derivative's smaller outline.
+# Each has its flow settings (flow/config.mk, and for mvr_c flow/mvr_c.mk on top of it), its pin list,
+# its sign-off configuration and its build folder; the RTL, the constraints and the scripts are shared.
+LEVEL ?= mvr
+ifeq ($(LEVEL),mvr)
+level_settings := $(project)/flow/config.mk
+level_pins := flow/pins.csv
 work := $(project)/build/flow
+else ifeq ($(LEVEL),mvr_c)
+level_settings := $(project)/flow/config.mk $(project)/flow/mvr_c.mk
+level_pins := flow/mvr_c_pins.csv
+work := $(project)/build/mvr_c
+else
+$(error LEVEL is mvr or mvr_c, not $(LEVEL))
+endif
+level_config := $(lastword $(level_settings))
+level_toml := signoff/$(LEVEL).toml
+level_suffix := $(if $(filter mvr,$(LEVEL)),,-$(LEVEL))
+
 keys := $(work)/keys
 synth_dir := $(work)/synth
 orfs_work := $(work)/orfs
@@ -34,10 +52,10 @@ layout_fill := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 D
 layout_sdc := constraints/mvr_layout.sdc constraints/mvr_common.sdc constraints/mvr_period.sdc
 
 # The stock flow's step targets must run in order, also when the top make runs jobs side by side.
-orfs_make := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(project)/flow/config.mk \
+orfs_make := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(level_config) \
   WORK_HOME=$(orfs_work) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) PNR_TCL=$(PNR_TCL) \
   MVR_NETLIST=$(netlist) ASAP7_USE_VT="$(CELL_VT)" DONT_USE_CELLS="$(layout_dont_use)" \
-  FILL_CELLS="$(layout_fill)"
+  FILL_CELLS="$(layout_fill)" PIN_LIST=$(project)/$(level_pins)
 orfs := cd $(project) && $(orfs_make)
 
 settings := $(TOOL_VERSIONS) | $(CELL_VT) $(FLOW_THREADS) $(SYNTH_EFFORT) | $(layout_dont_use)
@@ -63,7 +81,7 @@ $(netlist): $(keys)/synth
 # layout stages, each an OpenROAD-flow-scripts step
 # $(call step,stage,steps to run,own inputs,previous stage)
 define step
-$(eval $(call key,$(1),$(3) $(project)/flow/config.mk,$(4)))
+$(eval $(call key,$(1),$(3) $(level_settings),$(4)))
 $(results)/$(1).odb: $(keys)/$(1) $(if $(filter synth,$(4)),$(netlist),$(results)/$(4).odb)
 	$(orfs) $(2)
 endef
@@ -74,7 +92,7 @@ $(eval $(call step,2_2_floorplan_macro,do-2_2_floorplan_macro,flow/macro_place.t
 $(eval $(call step,2_3_floorplan_tapcell,do-2_3_floorplan_tapcell,,2_2_floorplan_macro))
 $(eval $(call step,2_4_floorplan_pdn,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,flow/pdn.tcl,2_3_floorplan_tapcell))
 $(eval $(call step,3_1_place_gp_skip_io,do-3_1_place_gp_skip_io,flow/scan_stitch.tcl flow/scan_trace.tcl,2_4_floorplan_pdn))
-$(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl flow/pins.csv,3_1_place_gp_skip_io))
+$(eval $(call step,3_2_place_iop,do-3_2_place_iop,flow/pins.tcl $(level_pins),3_1_place_gp_skip_io))
 $(eval $(call step,3_3_place_gp,do-3_3_place_gp,,3_2_place_iop))
 $(eval $(call step,3_4_place_resized,do-3_4_place_resized,,3_3_place_gp))
 $(eval $(call step,3_5_place_dp,do-3_5_place_dp do-3_place do-3_place.sdc,flow/place_release.tcl flow/spares.tcl flow/place_repair.tcl,3_4_place_resized))
@@ -88,9 +106,9 @@ $(eval $(call step,6_final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_repor
 # if that run read this very layout, that is when the final DEF it judged equals the one the round
 # starts from.
 eco_results := $(orfs_work)/results/asap7/mvr/eco
-ECO_SIGNOFF ?= $(project)/build/signoff-timing
+ECO_SIGNOFF ?= $(project)/build/signoff-timing$(level_suffix)
 eco_spef_dir = $(shell $(PYTHON) -c 'import json, hashlib, sys; \
-  judged = json.load(open(sys.argv[1]))["inputs"].get("build/flow/final/mvr.def"); \
+  judged = json.load(open(sys.argv[1]))["inputs"].get("$(patsubst $(project)/%,%,$(final))/mvr.def"); \
   print(sys.argv[3] if judged == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else "")' \
   $(ECO_SIGNOFF)/report.json $(results)/6_final.def $(ECO_SIGNOFF)/parasitics 2>/dev/null)
 $(eval $(call key,eco,flow/eco_round.tcl,6_final))
@@ -121,7 +139,7 @@ $(final)/mvr.png: $(final)/mvr.gds $(project)/flow/picture.tcl
 
 # sign-off's timing, electrical and clock checks of the final layout, between full runs
 flow-signoff-timing: $(final)/mvr.gds
-	cd $(project) && signoff run signoff/mvr.toml --only slack,electrical,clocks --out build/signoff-timing
+	cd $(project) && signoff run $(level_toml) --only slack,electrical,clocks --out $(patsubst $(project)/%,%,$(ECO_SIGNOFF))
 
 # DEF, netlist and timing of a stage
 # $(call views,stage,constraints)
@@ -146,7 +164,7 @@ check = cd $(project) && CHECK_DB=$(results)/$(1).odb CHECK_SDC=$(2) CHECK_LEGAL
   $(orfs_make) run RUN_SCRIPT=$(project)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=check_$(1)_$(basename $(notdir $(2))) \
   > /dev/null 2>&1 || { cat $(reports)/check_$(1)_$(basename $(notdir $(2))).txt; exit 1; }
 
-floorplan_check = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(work)/$(1)/mvr.def CHECK_NETLIST=$(netlist) \
+floorplan_check = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS="$(level_settings)" CHECK_DEF=$(work)/$(1)/mvr.def CHECK_NETLIST=$(netlist) \
   CHECK_REPORT=$(reports)/floorplan_$(1).txt openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
 .PHONY: ci-flow flow-checks flow-floorplan-check flow-slvt-check flow-equivalence
@@ -170,7 +188,7 @@ flow-equivalence: $(work)/$(ci_stage)/mvr.def
 
 # sign-off's early check of the constraints and taps on the placed DEF
 flow-early: $(work)/$(ci_stage)/mvr.def
-	cd $(project) && signoff run signoff/mvr.toml --early $(work)/$(ci_stage)/mvr.def --out build/signoff-early
+	cd $(project) && signoff run $(level_toml) --early $(work)/$(ci_stage)/mvr.def --out build/signoff-early$(level_suffix)
 
 # congestion and timing of the placed design over global routes
 $(eval $(call key,congestion,flow/congestion.tcl,views_3_5_place_dp))

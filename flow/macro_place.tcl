@@ -4,6 +4,15 @@
 # share. The two vector-field macros face each other in the north-east, under the descriptor pins and
 # beside the chain unit. Macros keep the manufacturable orientations (R0, MX, MY, R180) only.
 
+# The arrangement's figures come from the level's flow settings, with mvr's as defaults: the strip west
+# of the row (MACRO_WEST_STRIP, um), the share of the free height below the row
+# (MACRO_ROW_SOUTH_SHARE), the keep-out bands below and above it (MACRO_KEEPOUT_BELOW and
+# MACRO_KEEPOUT_ABOVE, um from the row's edge, 0 for none) and the field pair's gap under the core's
+# top edge (MACRO_FIELD_TOP_GAP, um).
+proc setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,14 +87,14 @@ set field_channel [channel_width [expr {2 * [signal_pins $field]}] $tracks_per_u
 
 # The window-stream intake registers fill the strip between the west pins and the first pair. Pairs stand
 # back to back with room for one row halo on each side.
-set west_strip 10.0
+set west_strip [setting MACRO_WEST_STRIP 10.0]
 set pair_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 
 # The read data pins sit in the lower 37 um of each pin edge, so the tile reads leave the channels to
 # the south and the aligners and the SAD array settle under the row. The row therefore stands above the
 # middle, with three fifths of the free height below it, which evens the cell density of the two strips.
 set free_height [expr {$core_top - $core_bottom - $luma_height}]
-set row_bottom [expr {$core_bottom + 0.54 * round(0.6 * $free_height / 0.54)}]
+set row_bottom [expr {$core_bottom + 0.54 * round([setting MACRO_ROW_SOUTH_SHARE 0.6] * $free_height / 0.54)}]
 set pair_pitch [expr {2 * $luma_width + $luma_channel + $pair_gap}]
 
 proc place {inst x y orientation} {
@@ -104,7 +113,7 @@ set row_right [expr {$core_left + $west_strip + 4 * $pair_pitch - $pair_gap}]
 # field pair, centred in the region east of the row and under the north edge
 set field_pair [expr {2 * $field_width + $field_channel}]
 set field_left [expr {($row_right + $core_right - $field_pair) / 2}]
-set field_bottom [expr {$core_top - 4.0 - $field_height}]
+set field_bottom [expr {$core_top - [setting MACRO_FIELD_TOP_GAP 4.0] - $field_height}]
 place [dict get $fields 0] $field_left $field_bottom MY
 place [dict get $fields 1] [expr {$field_left + $field_width + $field_channel}] $field_bottom R0
 
@@ -124,5 +133,11 @@ proc keep_out {left bottom right top} {
 }
 set halo $::env(MACRO_ROWS_HALO_Y)
 set row_left [expr {$core_left + $west_strip - $halo}]
-keep_out $row_left [expr {$row_bottom - 6.48}] [expr {$row_right + $halo}] [expr {$row_bottom - $halo}]
-keep_out $row_left [expr {$row_bottom + $luma_height + $halo}] [expr {$row_right + $halo}] [expr {$row_bottom + $luma_height + 4.32}]
+set below [setting MACRO_KEEPOUT_BELOW 6.48]
+set above [setting MACRO_KEEPOUT_ABOVE 4.32]
+if {$below > $halo} {
+  keep_out $row_left [expr {$row_bottom - $below}] [expr {$row_right + $halo}] [expr {$row_bottom - $halo}]
+}
+if {$above > $halo} {
+  keep_out $row_left [expr {$row_bottom + $luma_height + $halo}] [expr {$row_right + $halo}] [expr {$row_bottom + $luma_height + $above}]
+}

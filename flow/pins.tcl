@@ -1,4 +1,5 @@
-# Every pin where release 1.0 has it, from the pin list (flow/pins.csv, written by flow/pin_list.py)
+# Every pin where the level's pin list puts it (PIN_LIST; by default flow/pins.csv, release 1.0's pins,
+# written by flow/pin_list.py)
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -6,6 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # read the list
 set list_file [file join [file dirname [info script]] pins.csv]
+if {[env_var_exists_and_non_empty PIN_LIST]} {
+  set list_file $::env(PIN_LIST)
+}
 set handle [open $list_file]
 set rows {}
 while {[gets $handle line] >= 0} {

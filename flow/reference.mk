@@ -43,3 +43,18 @@ pin-list: $(reference_def)
 pin-list-check: $(reference_def)
 	$(PYTHON) $(project)/flow/pin_list.py --commit $(reference_commit) --stage $(reference_stage) $< $(reference_dir)/pins.csv
 	diff -q $(project)/flow/pins.csv $(reference_dir)/pins.csv
+
+# The derivative's pin list: release 1.0's list in mvr_c's die, each edge in the same order. The dies are
+# those of the two levels' flow settings.
+die_of = $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' $(1)))
+pin_scale = $(PYTHON) $(project)/flow/pin_scale.py --die $(call die_of,$(project)/flow/mvr_c.mk) \
+  --from-die $(call die_of,$(project)/flow/config.mk) $(project)/flow/pins.csv
+.PHONY: pin-list-mvr_c pin-list-mvr_c-check
+pin-list-mvr_c:
+	$(pin_scale) $(project)/flow/mvr_c_pins.csv
+
+pin-list-mvr_c-check:
+	@mkdir -p $(project)/build/pin_list
+	@$(pin_scale) $(project)/build/pin_list/mvr_c_pins.csv
+	@diff -q $(project)/flow/mvr_c_pins.csv $(project)/build/pin_list/mvr_c_pins.csv \
+	  && echo "PASS pin-list-mvr_c: flow/mvr_c_pins.csv is what flow/pin_scale.py writes"

@@ -8,14 +8,18 @@ proc fail {text} {
 }
 
 # flow settings
+# the level's settings files in order (LEVEL_SETTINGS, by default mvr's flow/config.mk), a later file's
+# setting replacing an earlier one's
 set settings {}
-set config [open flow/config.mk]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach settings_file [expr {[info exists ::env(LEVEL_SETTINGS)] ? $::env(LEVEL_SETTINGS) : "flow/config.mk"}] {
+  set config [open $settings_file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,12 +1,32 @@
-# Outline of the final layout LAYOUT_DEF: the die frozen in the flow settings, twice as wide as tall,
-# and room in it for the synthesized netlist SYNTH_NETLIST at the starting utilization. The outline was
-# sized for the target with the first netlist and frozen at RTL freeze, so a later netlist may start
-# below the target (release 1.5's synthesis, with fewer clock gates and buffers, starts at 53.3%); one
-# that starts more than half a point above it has outgrown the outline.
+# Outline of the final layout LAYOUT_DEF: the die frozen in the level's flow settings, on whole rows and
+# sites and twice as wide as tall, and room in it for the synthesized netlist SYNTH_NETLIST at the
+# settings' starting utilization (FLOORPLAN_UTILIZATION). mvr's outline was sized for its target with
+# the first netlist and frozen at RTL freeze, so a later netlist may start below the target (release
+# 1.5's synthesis, with fewer clock gates and buffers, starts at 53.3%); one that starts more than half
+# a point above it has outgrown the outline. mvr_c's target is the starting utilization of release
+# 1.5's netlist in its outline.
 
 source [file join [file dirname [info script]] layout_read.tcl]
 
-set target_pct 54.0
+# the level's flow settings, in order (LEVEL_SETTINGS, by default mvr's flow/config.mk): a later file's
+# setting replaces an earlier one's
+set settings {}
+set settings_files [expr {[info exists ::env(LEVEL_SETTINGS)] ? $::env(LEVEL_SETTINGS) : "flow/config.mk"}]
+foreach settings_file $settings_files {
+  set config [open [file join [file dirname [info script]] .. $settings_file]]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
+foreach name {FLOORPLAN_UTILIZATION DIE_AREA} {
+  if {![dict exists $settings $name]} {
+    error "no $name in the flow settings $settings_files"
+  }
+}
+set target_pct [expr {100.0 * [dict get $settings FLOORPLAN_UTILIZATION]}]
 set tolerance_pct 0.5
 
 proc area {master} {
@@ -67,13 +87,11 @@ if {[$die dx] != 2 * [$die dy]} {
 if {$start_pct > $target_pct + $tolerance_pct} {
   lappend problems "starting utilization over the target by more than $tolerance_pct points"
 }
-# the die of the flow settings, frozen at RTL freeze
-set config [open [file join [file dirname [info script]] .. flow config.mk]]
-set frozen {}
-foreach line [split [read $config] \n] {
-  regexp {^export\s+DIE_AREA\s*=\s*(.*?)\s*$} $line -> frozen
+# the die of the flow settings, frozen at RTL freeze, on whole rows (0.27 um) and sites (0.054 um)
+set frozen [dict get $settings DIE_AREA]
+if {[$die dy] % 270 != 0 || [$die dx] % 54 != 0} {
+  lappend problems "die not on whole rows and sites"
 }
-close $config
 if {[llength $frozen] != 4} {
   lappend problems "no DIE_AREA in the flow settings"
 } else {

@@ -69,17 +69,18 @@ try:
 except OSError as error:
     problems.append(str(error))
 
-# the sign-off goal
-try:
-    config = (root / "signoff/mvr.toml").read_text()
-    goal = re.search(r'figure = "period_ns"\s*\nmax = ([0-9.]+)', config)
-    if not goal or float(goal.group(1)) != period_ns:
-        problems.append("signoff/mvr.toml has no period_ns goal of the core period")
-except OSError as error:
-    problems.append(str(error))
+# the sign-off goal of each level
+for level in ("mvr", "mvr_c"):
+    try:
+        config = (root / f"signoff/{level}.toml").read_text()
+        goal = re.search(r'figure = "period_ns"\s*\nmax = ([0-9.]+)', config)
+        if not goal or float(goal.group(1)) != period_ns:
+            problems.append(f"signoff/{level}.toml has no period_ns goal of the core period")
+    except OSError as error:
+        problems.append(str(error))
 
 if problems:
     print(f"FAIL period: core period {period_ns:.3f} ns; " + "; ".join(problems))
     sys.exit(1)
-print(f"PASS period: the constraints, sign-off's goal, design.json and its {len(runs)} bench runs carry "
+print(f"PASS period: the constraints, both levels' sign-off goals, design.json and its {len(runs)} bench runs carry "
       f"the core period {period_ns:.3f} ns")

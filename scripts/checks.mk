@@ -17,7 +17,8 @@ CHECKS_SYNTH_NETLIST ?= $(checks_project)/build/flow/synth/mvr.v
 # "extracted" for the final layout, or "placement" to try the clock checks on a placed design
 CHECKS_PARASITICS ?= extracted
 
-checks_dir := $(checks_project)/build/checks
+CHECKS_DIR ?= $(checks_project)/build/checks
+checks_dir := $(CHECKS_DIR)
 CHECKS_DESIGN ?= $(checks_project)/design.json
 checks_rtl := $(addprefix $(checks_project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))' 2>/dev/null))
 checks_srams := $(checks_project)/sim/fakeram_256x128.v $(checks_project)/sim/fakeram7_256x32.v
@@ -146,15 +147,19 @@ timing-grade: $(if $(filter $(clock_dir)/mvr.spef,$(GRADE_SPEF)),$(clock_dir)/mv
 	done
 	@cat $(GRADE_OUT)/histogram_SS.txt; grep -h '^===\|mean clock' $(GRADE_OUT)/hop_SS.txt $(GRADE_OUT)/hop_FF.txt
 
-# The views' LEF abstract must be release 1.3's byte for byte (release 1.2's too), so that the chip keeps
-# the abstract it has.
-ABSTRACT_SHA256 ?= 7cd52cd5567ea5338f7680fbde0fdf53891bda6c35a71ecdbca580c6eb036d5e
+# The views' LEF abstract must match the final layout, pin by pin. mvr's must also be release 1.3's
+# byte for byte (release 1.2's too), so that the chip keeps the abstract it has; mvr_c's is its own.
+LEVEL ?= mvr
+ABSTRACT_SHA256 ?= $(if $(filter mvr,$(LEVEL)),7cd52cd5567ea5338f7680fbde0fdf53891bda6c35a71ecdbca580c6eb036d5e)
 .PHONY: check-abstract
 check-abstract:
-	@lef=$(VIEWS_DIR)/mvr.lef; test -s $$lef || { echo "FAIL abstract: $$lef is missing"; exit 1; }; \
-	  sum=$$(sha256sum $$lef | cut -d' ' -f1); \
+	@lef=$(VIEWS_DIR)/mvr.lef; test -s $$lef || { echo "FAIL abstract: $$lef is missing"; exit 1; }
+	@cd $(checks_project) && LAYOUT_DEF=$(CHECKS_DEF) ABSTRACT_LEF=$(VIEWS_DIR)/mvr.lef \
+	  $(verdict) abstract-layout $(checks_dir)/layout/abstract-layout.log $(OPENROAD) -no_init -threads 3 -exit scripts/check_abstract.tcl
+	@if [ -n "$(ABSTRACT_SHA256)" ]; then sum=$$(sha256sum $(VIEWS_DIR)/mvr.lef | cut -d' ' -f1); \
 	  if [ "$$sum" = "$(ABSTRACT_SHA256)" ]; then echo "PASS abstract: mvr.lef is release 1.3's (SHA-256 $$(echo $$sum | cut -c1-8)...)"; \
-	  else echo "FAIL abstract: mvr.lef differs from release 1.3's (SHA-256 $$sum)"; exit 1; fi
+	  else echo "FAIL abstract: mvr.lef differs from release 1.3's (SHA-256 $$sum)"; exit 1; fi; \
+	else echo "PASS abstract: $(LEVEL) has no earlier abstract to keep, so only the layout check above applies"; fi
 
 # hand-off views against each other and against the flat timing
 include $(checks_project)/scripts/views.mk
