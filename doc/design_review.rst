@@ -9,7 +9,8 @@ DR29 is the change of release 1.3, and DR30 to DR34 are the findings of the
 review of that job, made before it started. DR35 to DR39 are the findings of
 the review of the 1.25 GHz grade (release 1.4), made before it started, and
 DR40 to DR44 those of the review of release 1.5's power work, made before
-it started. The
+it started. DR45 to DR49 are the findings of the review of the derivative
+``mvr_c``, release 1.5 in a smaller outline, made before it started. The
 last column names the testbench run (``+test=NAME``) or the sign-off check
 that covers each case.
 
@@ -429,3 +430,51 @@ that covers each case.
        into the model's energy and the estimate and give the accesses per
        block
      - Sign-off's ``goals`` in R42 and R43; ``doc/integration.rst``
+   * - DR45
+     - The outline, floorplan and abstract checks held the die, the 54%
+       starting utilization and the abstract of ``mvr`` as constants, so they
+       would fail the derivative by construction, or, mended in place, stop
+       holding release 1.5
+     - Serious
+     - Each reads the level's settings: ``flow/config.mk`` for ``mvr`` and
+       ``flow/mvr_c.mk`` on top of it for ``mvr_c``. The die must be on whole
+       rows and sites and the starting utilization at most half a point over
+       the level's target (67.1% for ``mvr_c``, from the area budget). The
+       abstract is checked against the final layout pin by pin at both
+       levels, and ``mvr``'s is still release 1.3's byte for byte
+     - ``make checks`` and the CI floorplan check at both levels; the
+       outline check failed ``mvr_c`` at a 66.2% target, and the abstract
+       check on one moved pin and on ``mvr``'s LEF against ``mvr_c``'s layout
+   * - DR46
+     - A guard on release 1.5 looser than its own record (a passing sign-off
+       alone) would let shared scripts move ``mvr``'s layout unseen
+     - Serious
+     - ``mvr``'s final DEF must stay R43's byte for byte and its LEF release
+       1.3's, and its sign-off must pass ``record`` against R43's rows on the
+       derivative's release commit
+     - ``mvr`` built from scratch with the shared scripts (DEF
+       ``d51f24aa...``); ``make signoff`` of ``mvr`` on the release commit
+   * - DR47
+     - A missed outline goal has no reachable end: a die over the goal does
+       not fit the transcoder's slot, and release 1.5 already is the larger die
+     - Serious
+     - If the budget or three well-founded arrangements show that no 2:1 die
+       within 31,660 um2 meets the other targets, ``mvr_c`` is not released,
+       and the miss stands in ``signoff/pending`` with the smallest die that
+       would hold the design
+     - ``runs/mvr_c_area_budget.rst`` and ``runs/mvr_c_floorplan.rst``
+   * - DR48
+     - A density budget without the scan swap undercounts the cells by about
+       1,330 um2, 7.6 points of the smaller outline's free area
+     - Moderate
+     - The budget counts the cells after the scan swap and the taps (57.3%
+       of the free area) and at global placement (59.4%), against a target
+       density raised to 0.68
+     - ``runs/mvr_c_area_budget.rst``; CI's floorplan check of ``mvr_c``
+   * - DR49
+     - A first landing that added the locked limits without a configuration
+       including them would fail ``lock`` for both levels
+     - Moderate
+     - The first commit adds ``signoff/mvr_c.limits.toml`` and
+       ``signoff/mvr_c.toml``, which includes it
+     - ``signoff lock``; CI on commit 266c599

@@ -504,6 +504,50 @@ Each run has its record beside this page.
      - 11,106
      - 56,913
      - ``lock`` on the release commit; ``release_1_5.rst``
+   * - CA
+     - 74a63fe
+     - ``mvr_c`` arrangement A, placement and global route
+     - +1.1 (global routes)
+     - 0
+     - -19.6 (before repair)
+     - 0
+     -
+     -
+     -
+     - ``mvr_c_floorplan.rst``
+   * - CB
+     - 74a63fe, row at the top
+     - ``mvr_c`` arrangement B, placement and global route
+     - -1.6 (global routes)
+     - -1.6
+     - -19.4 (before repair)
+     - 17
+     -
+     -
+     -
+     - ``mvr_c_floorplan.rst``
+   * - CC
+     - 74a63fe, row centred
+     - ``mvr_c`` arrangement C, placement and global route
+     - +14.8 (global routes)
+     - 0
+     - -19.9 (before repair)
+     - 4
+     -
+     -
+     -
+     - ``mvr_c_floorplan.rst``
+   * - C1
+     - 74a63fe
+     - ``mvr_c`` arrangement A to GDS, sign-off's timing groups
+     - +39.4 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0
+     - 11,003
+     - 55,852
+     - ``mvr_c_floorplan.rst``
 
 RTL freeze
 ----------
