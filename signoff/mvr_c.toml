@@ -72,7 +72,7 @@ output_ns = [0.0, 2.5]
 # straps of the same grid that lie within 251.10 um, and the bump rows within 125.55 um.
 [power]
 sources.VDD = [["M9", 10.160, 9.000], ["M9", 10.160, 10.000], ["M9", 10.160, 16.000], ["M9", 10.160, 44.000], ["M9", 10.160, 50.000], ["M9", 10.160, 56.000], ["M9", 10.160, 84.000], ["M9", 10.160, 90.000], ["M9", 10.160, 96.000], ["M9", 53.360, 9.000], ["M9", 53.360, 10.000], ["M9", 53.360, 16.000], ["M9", 53.360, 44.000], ["M9", 53.360, 50.000], ["M9", 53.360, 56.000], ["M9", 53.360, 84.000], ["M9", 53.360, 90.000], ["M9", 53.360, 96.000], ["M9", 96.560, 9.000], ["M9", 96.560, 10.000], ["M9", 96.560, 16.000], ["M9", 96.560, 44.000], ["M9", 96.560, 50.000], ["M9", 96.560, 56.000], ["M9", 96.560, 84.000], ["M9", 96.560, 90.000], ["M9", 96.560, 96.000], ["M9", 139.760, 9.000], ["M9", 139.760, 10.000], ["M9", 139.760, 16.000], ["M9", 139.760, 44.000], ["M9", 139.760, 50.000], ["M9", 139.760, 56.000], ["M9", 139.760, 84.000], ["M9", 139.760, 90.000], ["M9", 139.760, 96.000], ["M9", 182.960, 9.000], ["M9", 182.960, 10.000], ["M9", 182.960, 16.000], ["M9", 182.960, 44.000], ["M9", 182.960, 50.000], ["M9", 182.960, 56.000], ["M9", 182.960, 84.000], ["M9", 182.960, 90.000], ["M9", 182.960, 96.000], ["M9", 226.160, 9.000], ["M9", 226.160, 10.000], ["M9", 226.160, 16.000], ["M9", 226.160, 44.000], ["M9", 226.160, 50.000], ["M9", 226.160, 56.000], ["M9", 226.160, 84.000], ["M9", 226.160, 90.000], ["M9", 226.160, 96.000]]
-sources.VSS = [["M9", 29.160, 24.000], ["M9", 29.160, 30.000], ["M9", 29.160, 36.000], ["M9", 29.160, 64.000], ["M9", 29.160, 70.000], ["M9", 29.160, 76.000], ["M9", 29.160, 104.000], ["M9", 29.160, 110.000], ["M9", 29.160, 116.000], ["M9", 72.360, 24.000], ["M9", 72.360, 30.000], ["M9", 72.360, 36.000], ["M9", 72.360, 64.000], ["M9", 72.360, 70.000], ["M9", 72.360, 76.000], ["M9", 72.360, 104.000], ["M9", 72.360, 110.000], ["M9", 72.360, 116.000], ["M9", 115.560, 24.000], ["M9", 115.560, 30.000], ["M9", 115.560, 36.000], ["M9", 115.560, 64.000], ["M9", 115.560, 70.000], ["M9", 115.560, 76.000], ["M9", 115.560, 104.000], ["M9", 115.560, 110.000], ["M9", 115.560, 116.000], ["M9", 158.760, 24.000], ["M9", 158.760, 30.000], ["M9", 158.760, 36.000], ["M9", 158.760, 64.000], ["M9", 158.760, 70.000], ["M9", 158.760, 76.000], ["M9", 158.760, 104.000], ["M9", 158.760, 110.000], ["M9", 158.760, 116.000], ["M9", 201.960, 24.000], ["M9", 201.960, 30.000], ["M9", 201.960, 36.000], ["M9", 201.960, 64.000], ["M9", 201.960, 70.000], ["M9", 201.960, 76.000], ["M9", 201.960, 104.000], ["M9", 201.960, 110.000], ["M9", 201.960, 116.000], ["M9", 245.160, 24.000], ["M9", 245.160, 30.000], ["M9", 245.160, 36.000], ["M9", 245.160, 64.000], ["M9", 245.160, 70.000], ["M9", 245.160, 76.000], ["M9", 245.160, 104.000], ["M9", 245.160, 110.000], ["M9", 245.160, 116.000]]
+sources.VSS = [["M9", 29.160, 24.000], ["M9", 29.160, 30.000], ["M9", 29.160, 36.000], ["M9", 29.160, 64.000], ["M9", 29.160, 70.000], ["M9", 29.160, 76.000], ["M9", 29.160, 104.000], ["M9", 29.160, 110.000], ["M9", 29.160, 114.780], ["M9", 72.360, 24.000], ["M9", 72.360, 30.000], ["M9", 72.360, 36.000], ["M9", 72.360, 64.000], ["M9", 72.360, 70.000], ["M9", 72.360, 76.000], ["M9", 72.360, 104.000], ["M9", 72.360, 110.000], ["M9", 72.360, 114.780], ["M9", 115.560, 24.000], ["M9", 115.560, 30.000], ["M9", 115.560, 36.000], ["M9", 115.560, 64.000], ["M9", 115.560, 70.000], ["M9", 115.560, 76.000], ["M9", 115.560, 104.000], ["M9", 115.560, 110.000], ["M9", 115.560, 114.780], ["M9", 158.760, 24.000], ["M9", 158.760, 30.000], ["M9", 158.760, 36.000], ["M9", 158.760, 64.000], ["M9", 158.760, 70.000], ["M9", 158.760, 76.000], ["M9", 158.760, 104.000], ["M9", 158.760, 110.000], ["M9", 158.760, 114.780], ["M9", 201.960, 24.000], ["M9", 201.960, 30.000], ["M9", 201.960, 36.000], ["M9", 201.960, 64.000], ["M9", 201.960, 70.000], ["M9", 201.960, 76.000], ["M9", 201.960, 104.000], ["M9", 201.960, 110.000], ["M9", 201.960, 114.780], ["M9", 245.160, 24.000], ["M9", 245.160, 30.000], ["M9", 245.160, 36.000], ["M9", 245.160, 64.000], ["M9", 245.160, 70.000], ["M9", 245.160, 76.000], ["M9", 245.160, 104.000], ["M9", 245.160, 110.000], ["M9", 245.160, 114.780]]
 
 [[macro]]
 name = "fakeram_256x128"
