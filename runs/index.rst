@@ -505,7 +505,7 @@ Each run has its record beside this page.
      - 56,913
      - ``lock`` on the release commit; ``release_1_5.rst``
    * - CA
-     - 74a63fe
+     - 74a63fe, first pin list
      - ``mvr_c`` arrangement A, placement and global route
      - +1.1 (global routes)
      - 0
@@ -516,7 +516,7 @@ Each run has its record beside this page.
      -
      - ``mvr_c_floorplan.rst``
    * - CB
-     - 74a63fe, row at the top
+     - 74a63fe, first pin list, row at the top
      - ``mvr_c`` arrangement B, placement and global route
      - -1.6 (global routes)
      - -1.6
@@ -527,7 +527,7 @@ Each run has its record beside this page.
      -
      - ``mvr_c_floorplan.rst``
    * - CC
-     - 74a63fe, row centred
+     - 74a63fe, first pin list, row centred
      - ``mvr_c`` arrangement C, placement and global route
      - +14.8 (global routes)
      - 0
@@ -538,16 +538,38 @@ Each run has its record beside this page.
      -
      - ``mvr_c_floorplan.rst``
    * - C1
-     - 74a63fe
+     - 74a63fe, first pin list
      - ``mvr_c`` arrangement A to GDS, sign-off's timing groups
-     - +39.4 (flow)
+     - +32.2 (sign-off)
      - 0
-     - +8.1 (flow)
+     - +7.3 (sign-off)
      - 0
      - 0
      - 11,003
      - 55,852
      - ``mvr_c_floorplan.rst``
+   * - C2
+     - 2b93b5e
+     - ``mvr_c`` whole sign-off with ``--record``, stopped in ``ir``
+     - +32.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 11,046
+     - 56,185
+     - ``release_mvr_c_1_0.rst``
+   * - C3
+     - d39b2e7
+     - ``mvr_c`` whole sign-off with ``--record``, proof, own checks
+     - +32.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 11,046
+     - 56,185
+     - ``release_mvr_c_1_0.rst``
 
 RTL freeze
 ----------

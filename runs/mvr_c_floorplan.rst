@@ -128,7 +128,10 @@ five minutes at four threads) and sign-off's timing groups on the result
    [INFO FLW-0971] ECO: after  setup    39.4 ps (TNS      0.0), hold     8.1 ps (TNS      0.0).
    PASS  electrical   13 of 13 items passed, 243 s
    PASS  slack        42 of 42 items passed, 244 s
+   PASS  clocks       16 of 16 items passed, 1145 s
+   figures: period_ns=0.8 setup_slack_ns=0.03217 hold_slack_ns=0.007267
 
+Setup met with 32.2 ps to spare and hold with 7.3 ps (1.5: +32.7 and +5.2).
 The router left no violation. The SLVT step took 3,785 cells where 1.5 took
 534, because after the tree 3,539 cells were on paths short of its 30 ps
 margin. That is 7.0% of the cells, against the 32% limit.
