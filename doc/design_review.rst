@@ -462,7 +462,8 @@ that covers each case.
        within 31,660 um2 meets the other targets, ``mvr_c`` is not released,
        and the miss stands in ``signoff/pending`` with the smallest die that
        would hold the design
-     - ``runs/mvr_c_area_budget.rst`` and ``runs/mvr_c_floorplan.rst``
+     - ``runs/mvr_c_area_budget.rst`` and ``runs/mvr_c_floorplan.rst``;
+       C3 met every target in 31,526 um2, so no miss is listed
    * - DR48
      - A density budget without the scan swap undercounts the cells by about
        1,330 um2, 7.6 points of the smaller outline's free area

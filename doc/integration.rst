@@ -7,7 +7,8 @@ block descriptors from the decoder, reference luma and
 vector fields from the frame-store DMA, and sends refined vectors to the
 encoder side. Firmware programs it over APB. The port and register behaviour
 is specified in the Novaculite-MVR interface, and the reasons behind the
-figures below are in the Novaculite-MVR design plan.
+figures below are in the Novaculite-MVR design plan. The derivative
+``mvr_c`` is the same macro in a smaller outline (see Derivative mvr_c).
 
 Placement
 ---------
@@ -64,6 +65,138 @@ the macro's rows and pin tracks continue the chip's. Routing inside the macro
 uses M1 to M7, and the abstract blocks those layers over the whole die. The
 chip may route over the macro on M8 and M9 only where its own supply mesh
 leaves room, because the macro's mesh occupies both.
+
+Derivative mvr_c
+----------------
+
+``mvr_c`` 1.0 is release 1.5 in a die a fifth smaller, for the cost-down
+transcoder's slot: 251.10 x 125.55 um (31,526 um2), twice as wide as tall,
+against 1.5's 281.34 x 140.67 um. Its function, RTL, latency, ports, clocks
+(``clk`` at 800 ps, ``pclk`` at 5 ns) and interface budgets are 1.5's, and
+so is everything in this document that the sections below don't state for
+it. It is the same top module and macro, ``mvr``, since the testbench and
+the chip instantiate that name. A library therefore holds either release
+1.5's views or ``mvr_c``'s, never both.
+
+What differs from 1.5 is the outline, the pin positions, the layout inside,
+and the views made from it. Every pin keeps its edge, layer and shape, and
+each edge keeps 1.5's order (sign-off's ``frozen`` check holds the order
+against release 1.0's pins, which 1.5 keeps). Positions along each edge are
+1.5's scaled by 0.8925, the ratio of the two dies, on the nearest track:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 25 25
+
+   * - Interface
+     - Edge
+     - Pins
+     - mvr_c span (um)
+     - 1.5 span (um)
+   * - Window stream (``pix_``)
+     - west
+     - 532
+     - y 1.02 to 124.37
+     - y 1.12 to 139.54
+   * - Descriptors (``desc_``)
+     - north
+     - 131
+     - x 176.72 to 247.64
+     - x 197.97 to 277.88
+   * - Vectors (``vec_``)
+     - east
+     - 131
+     - y 30.97 to 124.81
+     - y 34.72 to 139.93
+   * - Scan (``scan_``)
+     - south
+     - 34
+     - x 9.32 to 239.96
+     - x 10.43 to 268.86
+   * - ``clk``, ``rst_n``, ``presetn``, ``pclk``
+     - south
+     - 4
+     - x 125.24 to 130.00
+     - x 140.32 to 145.62
+   * - APB (``apb_``)
+     - south
+     - 81
+     - x 134.51 to 241.04
+     - x 150.68 to 271.31
+
+``flow/mvr_c_pins.csv`` gives every pin's rectangle. The placement rules of
+the section above apply unchanged (upright, R0, origin on 1.728 um in x and
+8.64 um in y). The scan chains are stitched anew, 16 chains over the same
+18,035 flops, so 1.5's scan patterns don't apply; the views' chain list
+gives the new order. The spare cells are new too (608 in 32 groups).
+
+The bumps over the smaller die follow the same 43.2 x 40 um staggered pitch,
+six columns of each rail: VDD at x = 10.16 + 43.2k um with rows about 10, 50
+and 90 um, and VSS at x = 29.16 + 43.2k um with rows about 30, 70 and 110 um,
+54 points each in ``signoff/mvr_c.toml``. The M9 straps stop at y = 117.88 um
+(VDD) and 115.28 um (VSS), so the top VSS pads feed them below that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - mvr_c 1.0 (C3)
+     - 1.5 (R43)
+   * - Setup slack, ``func`` at SS, 800 ps
+     - +32.6 ps
+     - +32.7 ps
+   * - Hold slack at FF
+     - +6.3 ps
+     - +5.2 ps
+   * - Setup slack, ``shift`` at SS
+     - +140.1 ps
+     - +192.4 ps
+   * - Mean ``clk`` arrival at SS / TT / FF
+     - 305.5 / 228.1 / 184.7 ps
+     - 321 / 245 / 202 ps
+   * - Insertion and skew with the macros, SS
+     - 330 ps and 39 ps
+     - 340 ps and 55 ps
+   * - Insertion and skew with the macros, FF
+     - 199 ps and 23 ps
+     - 215 ps and 35 ps
+   * - SRAM clock leads at SS
+     - 15.1 to 20.4 ps (luma), 16.6 and 18.7 ps (field)
+     - 18.4 to 21.5 ps, 40.7 and 40.8 ps
+   * - Worst clock-pin slew at SS
+     - 56.1 ps
+     - 57.4 ps
+   * - Static IR drop, VDD / VSS
+     - 2.08% / 1.96%
+     - 1.49% (worst rail)
+   * - Standard cells' power on the workload (``cell_power_mw``)
+     - 22.90 mW
+     - 22.65 mW
+   * - of which the clock network (tree buffers and gates)
+     - 5.81 mW
+     - 6.09 mW
+   * - SRAMs: the kit model's clock-pin energy
+     - 36.44 mW
+     - 36.43 mW
+   * - SRAMs: the specification's estimate, not scaled
+     - 52.00 mW
+     - 52.00 mW
+   * - Sign-off's total power at 1.25 GHz, TT
+     - 111.35 mW
+     - 111.08 mW
+   * - SLVT share
+     - 5.4% (3,020 cells)
+     - 0.9% (533 cells)
+
+As for 1.5, only the standard cells' power is the macro's own, and the SRAM
+figures rest on the kit's abstracts. ``make signoff LEVEL=mvr_c`` builds the
+derivative's views into ``build/mvr_c/views``, the same set of files as
+1.5's. Its LEF is new, with the new size and pin positions, and is checked
+pin by pin against the final layout (``check-abstract``). The views check
+found the models within 1.8 ps less and 0.4 ps more slack than flat timing,
+after offsets of 16.4 ps (``clk``) and 8.6 ps (``pclk``) at SS. The record
+of the derivative is ``runs/release_mvr_c_1_0.rst``.
 
 Ports and edges
 ---------------

@@ -912,6 +912,16 @@ rails up to each M5 strap are drawn at minimum width on the routing tracks,
 so they no longer cost M3 and M4 tracks under every strap. The records in
 runs/ give the figures.
 
+The derivative ``mvr_c`` keeps this arrangement in a die of 251.10 x
+125.55 um, the largest twice as wide as tall within four fifths of this one.
+The row of luma pairs and the field pair are the same, and the row again
+leaves three fifths of the free height below it, now a strip of 23.8 um
+south and 15.6 um north. The same netlist starts at 67.1% utilization there,
+and the placement's target density rises to 0.68. Its pins keep every edge's
+order at 0.8925 of their positions here. ``runs/mvr_c_area_budget.rst``
+derives these figures, and ``runs/mvr_c_floorplan.rst`` compares the row at
+other heights.
+
 The known risks are:
 
 - congestion in the SAD array, where each window sample fans out to up to
