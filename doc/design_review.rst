@@ -453,7 +453,9 @@ that covers each case.
        1.3's, and its sign-off must pass ``record`` against R43's rows on the
        derivative's release commit
      - ``mvr`` built from scratch with the shared scripts (DEF
-       ``d51f24aa...``); ``make signoff`` of ``mvr`` on the release commit
+       ``d51f24aa...``); R46, ``make signoff`` of ``mvr`` on the release
+       commit 5bd04d0: SIGNOFF PASS, ``record`` against R43's rows, DEF
+       R43's and LEF 1.3's byte for byte, every own check passed
    * - DR47
      - A missed outline goal has no reachable end: a die over the goal does
        not fit the transcoder's slot, and release 1.5 already is the larger die

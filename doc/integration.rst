@@ -655,7 +655,10 @@ the main build (``runs/release_1_5.rst``). Release 1.4 (commit 9d611d7) was sign
 by R39. Release 1.3 (commit cbbe1e2) was signed off
 by R35, release 1.2 (commit 7bfb104) by R30, release 1.1 (commit 45ff189) by
 R23, and release 1.0 (commit 1ba5869) by R17. Releases 1.0 to 1.3 run the
-core clock at 1.125 GHz, and 1.4 and 1.5 at 1.25 GHz. The README holds the targets
+core clock at 1.125 GHz, and 1.4 and 1.5 at 1.25 GHz. The derivative
+``mvr_c`` 1.0 (commit 5bd04d0) is signed off by the release run C4, whose
+layout equals that of the ``--record`` run C3; its figures are in the
+section Derivative mvr_c. The README holds the targets
 table; ``runs/`` holds the record of each run.
 
 .. list-table::

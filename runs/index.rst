@@ -570,6 +570,28 @@ Each run has its record beside this page.
      - 11,046
      - 56,185
      - ``release_mvr_c_1_0.rst``
+   * - C4
+     - 5bd04d0
+     - ``mvr_c`` release run in a clean clone, proof, own checks
+     - +32.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 11,046
+     - 56,185
+     - ``release_mvr_c_1_0.rst``
+   * - R46
+     - 5bd04d0
+     - ``mvr`` whole sign-off beside the locked files, proof, own checks
+     - +32.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 11,106
+     - 56,913
+     - ``release_mvr_c_1_0.rst``; DEF byte for byte R43's
 
 RTL freeze
 ----------

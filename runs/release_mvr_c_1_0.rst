@@ -106,6 +106,51 @@ models, the four-state reset on the RTL and the final netlist, the scan
 shift through all 16 chains (18,035 flops), the pin edges and the abstract
 against the layout passed too. The final DEF has SHA-256 ``3169c640...``.
 
+C4: the release run
+-------------------
+
+A clean clone of commit 5bd04d0, which records C3's rows, ran ``make signoff
+LEVEL=mvr_c SIGNOFF_ARGS=--release`` with an empty HOME and exited 0 after
+2,220 s, with CI beside it (``make ci`` passed in 689 s):
+
+.. code-block:: text
+
+   PASS  frozen       1 of 1 items passed, 186 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mvr_c: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   flow-equivalence-final: PASS, 2189 compare points proved in 15 s
+
+It rebuilt release 1.0's pins from commit 1ba5869 and judged ``frozen``
+against them, compared every figure with C3's rows (``record``) and met every
+goal. The final netlist was proved equal to the RTL, and every own check
+passed, with the figures of C3. The final DEF is byte for byte C3's (SHA-256
+``3169c640...``), and so is the LEF (``ee4432cb...``).
+
+R46: release 1.5 on the same commit
+-----------------------------------
+
+The two levels share the flow's scripts, and ``mvr``'s layout must not move.
+Commit 5bd04d0 in a work tree beside the locked files ran ``make signoff``
+(``mvr``, the default level) from an empty build folder and exited 0 after
+2,137 s:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 149 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mvr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   flow-equivalence-final: PASS, 2189 compare points proved in 16 s
+   PASS abstract-layout: 281.340 x 140.670 um, 913 pins, each with the layout's shapes
+   PASS abstract: mvr.lef is release 1.3's (SHA-256 7cd52cd5...)
+
+Its final DEF is byte for byte R43's (``d51f24aa...``), its LEF 1.3's,
+``record`` passed against R43's rows, and every own check passed with R43's
+figures. Before the first commit of the two levels, the same scripts had
+built ``mvr`` from scratch to the same DEF.
+
 Timing against 1.5
 ------------------
 
