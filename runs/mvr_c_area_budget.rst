@@ -143,7 +143,7 @@ Macros
 
 ``flow/macro_place.tcl`` sizes each channel so that every signal pin on the
 two facing edges gets one vertical track of M3, M5 and M7 with 30% left for
-the channel's own wiring: 534 pins give 11.88 um between luma banks, and 154
+the channel's own wiring: 534 pins give 11.88 um between luma banks, and 148
 give 3.29 um between the field macros. A pair (two banks, one channel, one
 halo each side) is 46.40 um wide, so the row of four pairs spans 184.5 um,
 from x = 12.16 um behind the 10 um window-stream strip to x = 196.68 um. It is
@@ -208,7 +208,7 @@ same here (a southern strip of 23.2 um and a northern one of 15.1 um).
 
 With 1.5's placement the east region would be 83% full and the southern
 strip 73%, which we don't expect to route. Neither can hold its 1.5 units, so the
-budget holds only if the placer moves about 1,500 um2 out of the east region
+budget holds only if the placer moves about 1,000 um2 out of the east region
 into the channels, the west strip and the north, and about 300 um2 out of the
 south. The channels and the west strip then rise from 50% and 26% toward the
 65% mean. That is a move the placer makes by itself once the target density
@@ -276,7 +276,7 @@ of its tracks grows with 32.4/23.2 = 1.40, while vertical wires shrink with
 the strip and keep their share. M4 then carries 57% of its tracks, under the
 75% that the router's reserve leaves it (``flow/route_layers.tcl``). The
 strip is therefore routable if its cells stay near 1.5's density. The read
-data and the candidates together take about a fifth of M4 and M6, so the
+data and the candidates together take about a quarter of the use of M4 and M6, so the
 rest of the demand is the local wiring of the aligners and the SAD array.
 
 Pins

@@ -139,7 +139,7 @@ margin. That is 7.0% of the cells, against the 32% limit.
 By region the final cells fill the west strip to 71%, the southern strip to
 54%, the channels to 71%, the northern strip to 54% and the east region to
 71% of their free area (64.0% overall, ``scripts/area_budget.tcl``). The
-placer moved about 670 um2 out of the east region, less than the 1,500 um2
+placer moved about 670 um2 out of the east region, less than the 1,000 um2
 that the budget's even spread would take: the chain unit and the search now
 sit largely in the channels and the north, part of the backward aligner in
 the channels, and part of the forward aligner in the west strip. The
