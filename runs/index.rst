@@ -592,6 +592,17 @@ Each run has its record beside this page.
      - 11,106
      - 56,913
      - ``release_mvr_c_1_0.rst``; DEF byte for byte R43's
+   * - C5
+     - 5bd04d0
+     - ``mvr_c`` whole sign-off with ``--record`` beside the locked files, proof, own checks
+     - +32.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 11,046
+     - 56,185
+     - ``lock`` on the release commit; ``release_mvr_c_1_0.rst``
 
 RTL freeze
 ----------

@@ -127,6 +127,23 @@ goal. The final netlist was proved equal to the RTL, and every own check
 passed, with the figures of C3. The final DEF is byte for byte C3's (SHA-256
 ``3169c640...``), and so is the LEF (``ee4432cb...``).
 
+C5: the release commit recorded beside the locked files
+-------------------------------------------------------
+
+C3 ran on the sources of commit d39b2e7, and its rows were committed in
+5bd04d0. That commit, in a work tree beside the locked files, then ran
+``make signoff LEVEL=mvr_c SIGNOFF_ARGS=--record`` from an empty build folder,
+after R46, and exited 0 after 2,311 s:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mvr_c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures that it wrote left ``runs/signoff.csv`` unchanged, the DEF is
+C3's, and the proof and every own check passed again.
+
 R46: release 1.5 on the same commit
 -----------------------------------
 
@@ -303,7 +320,7 @@ What went unchecked
 
 - ``lock`` does not apply in the release run's clone, which stands outside
   the folder of the locked files; the ``--record`` runs in the main build
-  (C3) and of the release commit in a work tree judge it.
+  (C3) and of the release commit in a work tree (C5) judged it and passed.
 - Sign-off's DRC ran on a sample of the die's windows, as for ``mvr``, and
   the markers of the rules that stock blocks also break were not judged.
 - ASAP7 has no LVS deck: metal and vias were traced to the cells' pins, and
