@@ -1,5 +1,6 @@
 # Standard-cell area of a layout database by unit and by region of the floorplan, for the area budget.
-# openroad -no_init -exit scripts/area_budget.tcl with BUDGET_DB (a stage's .odb) and BUDGET_REPORT set.
+# Run by the layout tool that wrote the database (PNR_EXE of tools/tools.mk), with -no_init -exit, and
+# BUDGET_DB (a stage's .odb) and BUDGET_REPORT set.
 #
 # Units are the top-level instances (u_*). Registers and cells that keep their unit's name count there;
 # synthesis names the other logic cells by number only, so each of those goes to the unit that most of
