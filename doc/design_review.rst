@@ -443,7 +443,8 @@ that covers each case.
        abstract is checked against the final layout pin by pin at both
        levels, and ``mvr``'s is still release 1.3's byte for byte
      - ``make checks`` and the CI floorplan check at both levels; the
-       outline check failed ``mvr_c`` at a 66.2% target, and the abstract
+       outline check failed ``mvr_c`` at a 66.2% target and on a copy of its
+       DEF 10 nm taller (off the rows, not 2:1, not the frozen die), and the abstract
        check on one moved pin and on ``mvr``'s LEF against ``mvr_c``'s layout
    * - DR46
      - A guard on release 1.5 looser than its own record (a passing sign-off
