@@ -1,5 +1,6 @@
 # Novaculite-MVR: tests, layout and sign-off of the flat macro mvr, run from the repository's root.
-# LEVEL=mvr (the default) builds release 1.5's layout, LEVEL=mvr_c the derivative's smaller outline.
+# LEVEL=mvr (the default) builds release 1.5's layout, LEVEL=mvr_c the derivative's smaller outline, and
+# LEVEL=mvr_c64 that outline with each luma bank in two 256x64 macros.
 
 SIGNOFF ?= signoff
 LEVEL ?= mvr
@@ -13,11 +14,12 @@ CHECKS_SYNTH_NETLIST ?= $(synth_dir)/mvr.v
 CHECKS_DIR ?= $(if $(filter mvr,$(LEVEL)),$(project)/build/checks,$(work)/checks)
 VIEWS_DIR ?= $(handoff_dir)
 LEVEL_SETTINGS ?= $(patsubst $(project)/%,%,$(level_settings))
-export CHECKS_DEF CHECKS_SYNTH_NETLIST CHECKS_DIR VIEWS_DIR LEVEL_SETTINGS
+CHECKS_DESIGN ?= $(project)/$(level_design)
+export CHECKS_DEF CHECKS_SYNTH_NETLIST CHECKS_DIR VIEWS_DIR LEVEL_SETTINGS CHECKS_DESIGN
 include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-parts ci-function ci-early ci-mvr_c check-period signoff signoff-run lock
+.PHONY: ci ci-parts ci-function ci-early ci-mvr_c ci-mvr_c64 check-period signoff signoff-run lock
 
 # every landing: the specification's checks of the sources, the flow through global placement,
 # equivalence of its netlist, the early sign-off of the placed DEF and the floorplan check
@@ -25,11 +27,15 @@ include scripts/checks.mk
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
 
-ci-parts: lock check-period ci-function ci-flow ci-early ci-mvr_c pin-list-mvr_c-check
+ci-parts: lock check-period ci-function ci-flow ci-early ci-mvr_c ci-mvr_c64 pin-list-mvr_c-check
 
-# the derivative's flow through global placement, its checks and its early sign-off, in its own folder
+# the derivatives' flows through global placement, their checks and their early sign-offs, each in its
+# own folder; mvr_c64's own RTL also gets the specification's checks of the sources
 ci-mvr_c:
 	$(MAKE) --no-print-directory LEVEL=mvr_c ci-flow ci-early
+
+ci-mvr_c64:
+	$(MAKE) --no-print-directory LEVEL=mvr_c64 ci-flow ci-early ci-function
 
 # design.json's clock and bench runs carry the core period of constraints/mvr_period.sdc
 check-period:
@@ -39,7 +45,7 @@ lock:
 	$(SIGNOFF) lock
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci$(level_suffix)
 
 ci-early: flow-early
 

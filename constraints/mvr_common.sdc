@@ -10,8 +10,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays and checks carry twice the margin.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+# The SRAM macros have a typical view only, so their delays and checks carry twice the margin. The
+# pattern takes every level's macros (256x128 or 256x64 luma banks and the 256x32 field macros).
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells

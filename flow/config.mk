@@ -18,7 +18,8 @@ export MVR_SDC = $(project_dir)/constraints/mvr_layout.sdc
 export ASAP7_USE_VT ?= LVT
 export CORNER = WC
 export CORNERS = slow fast
-sram_views = fakeram_256x128 fakeram7_256x32
+# the level's macros, from its design description (flow/flow.mk)
+sram_views = $(SRAM_CELLS)
 export ADDITIONAL_LEFS = $(foreach view,$(sram_views),$(PLATFORM_DIR)/lef/$(view).lef)
 export ADDITIONAL_LIBS = $(foreach view,$(sram_views),$(PLATFORM_DIR)/lib/NLDM/$(view).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

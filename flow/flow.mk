@@ -13,23 +13,33 @@ FLOW_THREADS ?= 4
 CELL_VT ?= LVT SLVT
 PYTHON ?= python3
 
-RTL_FILES ?= $(addprefix $(project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(project)/design.json"))["files"]))' 2>/dev/null))
-
-# The level: mvr, release 1.5's layout, or mvr_c, the same design in the derivative's smaller outline.
-# Each has its flow settings (flow/config.mk, and for mvr_c flow/mvr_c.mk on top of it), its pin list,
-# its sign-off configuration and its build folder; the RTL, the constraints and the scripts are shared.
+# The level: mvr, release 1.5's layout, mvr_c, the same design in the derivative's smaller outline, or
+# mvr_c64, mvr_c with each luma bank in two 256x64 macros. Each has its design description (the RTL files
+# and macros), its flow settings (flow/config.mk, with mvr_c.mk and mvr_c64.mk on top of it in turn), its
+# pin list, its sign-off configuration and its build folder; the constraints and the scripts are shared.
 LEVEL ?= mvr
 ifeq ($(LEVEL),mvr)
+level_design := design.json
 level_settings := $(project)/flow/config.mk
 level_pins := flow/pins.csv
 work := $(project)/build/flow
 else ifeq ($(LEVEL),mvr_c)
+level_design := design.json
 level_settings := $(project)/flow/config.mk $(project)/flow/mvr_c.mk
 level_pins := flow/mvr_c_pins.csv
 work := $(project)/build/mvr_c
+else ifeq ($(LEVEL),mvr_c64)
+level_design := designs/mvr_c64.json
+level_settings := $(project)/flow/config.mk $(project)/flow/mvr_c.mk $(project)/flow/mvr_c64.mk
+level_pins := flow/mvr_c_pins.csv
+work := $(project)/build/mvr_c64
 else
-$(error LEVEL is mvr or mvr_c, not $(LEVEL))
+$(error LEVEL is mvr, mvr_c or mvr_c64, not $(LEVEL))
 endif
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(project)/$(level_design)"))["$(1)"]))' 2>/dev/null)
+RTL_FILES ?= $(addprefix $(project)/,$(call design_field,files))
+SRAM_CELLS := $(call design_field,macros)
+export SRAM_CELLS
 level_config := $(lastword $(level_settings))
 level_toml := signoff/$(LEVEL).toml
 level_suffix := $(if $(filter mvr,$(LEVEL)),,-$(LEVEL))
@@ -72,9 +82,9 @@ endef
 FORCE:
 
 # synthesis
-$(eval $(call key,synth,$(RTL_FILES) $(SYNTH_SCRIPT) constraints/mvr_func.sdc constraints/mvr_common.sdc constraints/mvr_period.sdc))
+$(eval $(call key,synth,$(level_design) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/mvr_func.sdc constraints/mvr_common.sdc constraints/mvr_period.sdc))
 $(netlist): $(keys)/synth
-	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files (design.json)"; exit 1; }
+	@test -n "$(RTL_FILES)" -a -n "$(SRAM_CELLS)" || { echo "flow: no RTL files or macros ($(level_design))"; exit 1; }
 	rm -rf $(synth_dir) && mkdir -p $(synth_dir)
 	$(call synthesize,$(RTL_FILES),$(project)/constraints/mvr_func.sdc,$(synth_dir),$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))
 
@@ -164,7 +174,7 @@ check = cd $(project) && CHECK_DB=$(results)/$(1).odb CHECK_SDC=$(2) CHECK_LEGAL
   $(orfs_make) run RUN_SCRIPT=$(project)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=check_$(1)_$(basename $(notdir $(2))) \
   > /dev/null 2>&1 || { cat $(reports)/check_$(1)_$(basename $(notdir $(2))).txt; exit 1; }
 
-floorplan_check = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS="$(level_settings)" CHECK_DEF=$(work)/$(1)/mvr.def CHECK_NETLIST=$(netlist) \
+floorplan_check = cd $(project) && PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SETTINGS="$(level_settings)" CHECK_DESIGN=$(level_design) CHECK_DEF=$(work)/$(1)/mvr.def CHECK_NETLIST=$(netlist) \
   CHECK_REPORT=$(reports)/floorplan_$(1).txt openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
 .PHONY: ci-flow flow-checks flow-floorplan-check flow-slvt-check flow-equivalence

@@ -16,7 +16,7 @@ proc kit_libraries {corner} {
   return $files
 }
 
-set srams {fakeram_256x128 fakeram7_256x32}
+set srams $::env(SRAM_CELLS)
 
 switch $view {
   abstract {

@@ -39,7 +39,7 @@ foreach vt $::env(HANDOFF_VT) {
     read_liberty $file
   }
 }
-foreach sram {fakeram_256x128 fakeram7_256x32} {
+foreach sram $::env(SRAM_CELLS) {
   read_liberty $platform/lib/NLDM/$sram.lib
 }
 read_verilog $views/mvr.v

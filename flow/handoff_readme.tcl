@@ -89,7 +89,7 @@ views come from one routed layout.
 Files
 -----
 
-mvr.gds              Layout. The SRAMs (fakeram_256x128, fakeram7_256x32) are the kit's
+mvr.gds              Layout. The SRAMs ([join $::env(SRAM_CELLS) {, }]) are the kit's
                      abstracts and stand as empty cells, to be replaced by real SRAM views.
 mvr.lef              Abstract: size, signal pins on their edges and layers, VDD and VSS as the
                      power mesh on M8 and M9, obstructions over the die on M1 to M7.

@@ -3,6 +3,14 @@
 # (pins west) share a vertical channel that holds the tile registers of both and the write data they
 # share. The two vector-field macros face each other in the north-east, under the descriptor pins and
 # beside the chain unit. Macros keep the manufacturable orientations (R0, MX, MY, R180) only.
+#
+# A level whose banks are each two 256x64 halves (u_low for bits 63 to 0, u_high for 127 to 64) picks
+# their arrangement with MACRO_LUMA_ARRANGEMENT:
+#   stacked   each bank's slot in the row holds its two halves, the low one under the high one, both
+#             facing the channel, which then faces four halves
+#   two_rows  the forward reference's eight halves in a row under the backward reference's, each bank's
+#             halves facing each other across a channel, with a band between the rows for the aligners
+#             and the SAD array; the lower row is flipped so that both rows' read data face the band
 
 # The arrangement's figures come from the level's flow settings, with mvr's as defaults: the strip west
 # of the row (MACRO_WEST_STRIP, um), the share of the free height below the row
@@ -38,22 +46,28 @@ proc signal_pins {inst} {
   return $count
 }
 
-# luma banks by name
+# luma banks by name, each one macro or two halves
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![[$inst getMaster] isBlock] || [string match *field* $name]} {
     continue
   }
-  set name [string map {\\ {}} [$inst getName]]
   if {![regexp {ref([01])_bank} $name -> ref] || ![regexp {\[(\d+)\]} $name -> bank]} {
     utl::error FLW 920 "Macro placement: cannot tell reference and bank of [$inst getName]."
   }
-  dict set banks $ref $bank $inst
+  set half [expr {[regexp {u_(low|high)$} $name -> part] ? $part : "whole"}]
+  dict set banks $ref $bank $half $inst
 }
 foreach ref {0 1} {
   if {![dict exists $banks $ref] || [lsort [dict keys [dict get $banks $ref]]] ne {0 1 2 3}} {
     utl::error FLW 921 "Macro placement: expected banks 0 to 3 of each reference."
   }
+}
+set halves [lsort [dict keys [dict get $banks 0 0]]]
+set arrangement [setting MACRO_LUMA_ARRANGEMENT row]
+if {!($arrangement eq "row" && $halves eq "whole") && !($arrangement in {stacked two_rows} && $halves eq {high low})} {
+  utl::error FLW 924 "Macro placement: arrangement $arrangement does not take banks made of $halves."
 }
 
 # field macros by name
@@ -78,9 +92,10 @@ proc channel_width {pins tracks_per_um} {
   set site 0.054
   expr {$site * ceil($pins / ($tracks_per_um * 0.7) / $site)}
 }
-set luma [dict get $banks 0 0]
+set luma [dict get $banks 0 0 [lindex $halves 0]]
 lassign [macro_size $luma] luma_width luma_height
-set luma_channel [channel_width [expr {2 * [signal_pins $luma]}] $tracks_per_um]
+set facing [dict get {row 2 stacked 4 two_rows 2} $arrangement]
+set luma_channel [channel_width [expr {$facing * [signal_pins $luma]}] $tracks_per_um]
 set field [dict get $fields 0]
 lassign [macro_size $field] field_width field_height
 set field_channel [channel_width [expr {2 * [signal_pins $field]}] $tracks_per_um]
@@ -93,7 +108,9 @@ set pair_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 # The read data pins sit in the lower 37 um of each pin edge, so the tile reads leave the channels to
 # the south and the aligners and the SAD array settle under the row. The row therefore stands above the
 # middle, with three fifths of the free height below it, which evens the cell density of the two strips.
-set free_height [expr {$core_top - $core_bottom - $luma_height}]
+# In two rows the share is that of the free height left beside the band (MACRO_ROW_BAND, um).
+set row_height [expr {$arrangement eq "two_rows" ? 2 * $luma_height + [setting MACRO_ROW_BAND 24.0] : [dict get {row 1 stacked 2} $arrangement] * $luma_height}]
+set free_height [expr {$core_top - $core_bottom - $row_height}]
 set row_bottom [expr {$core_bottom + 0.54 * round([setting MACRO_ROW_SOUTH_SHARE 0.6] * $free_height / 0.54)}]
 set pair_pitch [expr {2 * $luma_width + $luma_channel + $pair_gap}]
 
@@ -105,8 +122,26 @@ proc place {inst x y orientation} {
 # luma row
 for {set bank 0} {$bank < 4} {incr bank} {
   set x [expr {$core_left + $west_strip + $bank * $pair_pitch}]
-  place [dict get $banks 0 $bank] $x $row_bottom MY
-  place [dict get $banks 1 $bank] [expr {$x + $luma_width + $luma_channel}] $row_bottom R0
+  set facing_x [expr {$x + $luma_width + $luma_channel}]
+  switch $arrangement {
+    row {
+      place [dict get $banks 0 $bank whole] $x $row_bottom MY
+      place [dict get $banks 1 $bank whole] $facing_x $row_bottom R0
+    }
+    stacked {
+      foreach {half y} [list low $row_bottom high [expr {$row_bottom + $luma_height}]] {
+        place [dict get $banks 0 $bank $half] $x $y MY
+        place [dict get $banks 1 $bank $half] $facing_x $y R0
+      }
+    }
+    two_rows {
+      set upper [expr {$row_bottom + $row_height - $luma_height}]
+      place [dict get $banks 0 $bank low] $x $row_bottom R180
+      place [dict get $banks 0 $bank high] $facing_x $row_bottom MX
+      place [dict get $banks 1 $bank low] $x $upper MY
+      place [dict get $banks 1 $bank high] $facing_x $upper R0
+    }
+  }
 }
 set row_right [expr {$core_left + $west_strip + 4 * $pair_pitch - $pair_gap}]
 
@@ -135,9 +170,13 @@ set halo $::env(MACRO_ROWS_HALO_Y)
 set row_left [expr {$core_left + $west_strip - $halo}]
 set below [setting MACRO_KEEPOUT_BELOW 6.48]
 set above [setting MACRO_KEEPOUT_ABOVE 4.32]
-if {$below > $halo} {
-  keep_out $row_left [expr {$row_bottom - $below}] [expr {$row_right + $halo}] [expr {$row_bottom - $halo}]
-}
-if {$above > $halo} {
-  keep_out $row_left [expr {$row_bottom + $luma_height + $halo}] [expr {$row_right + $halo}] [expr {$row_bottom + $luma_height + $above}]
+set row_bands [expr {$arrangement eq "two_rows" ? [list $row_bottom [expr {$row_bottom + $row_height - $luma_height}]] : [list $row_bottom]}]
+foreach band_bottom $row_bands {
+  set band_top [expr {$arrangement eq "two_rows" ? $band_bottom + $luma_height : $row_bottom + $row_height}]
+  if {$below > $halo} {
+    keep_out $row_left [expr {$band_bottom - $below}] [expr {$row_right + $halo}] [expr {$band_bottom - $halo}]
+  }
+  if {$above > $halo} {
+    keep_out $row_left [expr {$band_top + $halo}] [expr {$row_right + $halo}] [expr {$band_top + $above}]
+  }
 }

@@ -4,6 +4,11 @@
 
 include $(dir $(DESIGN_CONFIG))mvr_c.mk
 
-# macros: the luma row of mvr_c, each bank's 84 um slot holding its two 42 um halves stacked, the low half
-# (bits 63 to 0) under the high half, both facing the bank's channel
+# macros
+# mvr_c's row, each bank's 84 um slot holding its two 42 um halves stacked, the low half (bits 63 to 0)
+# under the high half, both facing the bank's channel, which then faces four halves (556 signal pins,
+# 12.31 um). The high halves' read data leave the row at mid-height rather than at its foot, so the row
+# sits in the middle of the free height (19.4 um below it, 20.0 um above) where mvr_c keeps three fifths
+# of that height below its row (runs/mvr_c64_floorplan.rst, arrangement C).
 export MACRO_LUMA_ARRANGEMENT = stacked
+export MACRO_ROW_SOUTH_SHARE = 0.5

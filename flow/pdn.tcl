@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grids
 # The SRAM grid stops 0.1 um above and below its macro, so that the core straps still reach the rail of
 # the row next to the macro.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $::env(SRAM_CELLS) -voltage_domains CORE \
   -orient {R0 MX MY R180} -halo {0.5 0.1 0.5 0.1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}

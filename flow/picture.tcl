@@ -6,8 +6,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
   read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+foreach macro $::env(SRAM_CELLS) {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only, since the supply grid would hide them; a routed layout shows its signal

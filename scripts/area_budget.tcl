@@ -8,9 +8,10 @@
 # layout flow adds count apart by kind: repair buffers, hold buffers, clock tree (buffers and gates),
 # spares, port buffers and tap cells. Fill and decaps are left out.
 #
-# Regions follow the luma row, the one row of eight banks: west of it, south of it, between its macros
-# (the channels), north of it, and east of it. A cell counts where its centre lies. The report also gives
-# each region's free area (its rows outside the macros and their halos) and the cells' density there.
+# Regions follow the luma row, the box of the eight banks' macros (one each, or two halves each): west
+# of it, south of it, between its macros (the channels), north of it, and east of it. A cell counts
+# where its centre lies. The report also gives each region's free area (its rows outside the macros and
+# their halos) and the cells' density there.
 
 set db_file $::env(BUDGET_DB)
 read_db $db_file
@@ -26,20 +27,17 @@ proc um2 {master} {
 # the luma row
 set luma {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+  if {[string match fakeram_256x* [[$inst getMaster] getName]]} {
     lappend luma [$inst getBBox]
   }
 }
-if {[llength $luma] != 8} {
-  error "area budget: [llength $luma] luma macros in $db_file, not 8"
+if {[llength $luma] ni {8 16}} {
+  error "area budget: [llength $luma] luma macros in $db_file, not 8 or 16"
 }
 set row_x0 [tcl::mathfunc::min {*}[lmap box $luma {$box xMin}]]
 set row_x1 [tcl::mathfunc::max {*}[lmap box $luma {$box xMax}]]
 set row_y0 [tcl::mathfunc::min {*}[lmap box $luma {$box yMin}]]
 set row_y1 [tcl::mathfunc::max {*}[lmap box $luma {$box yMax}]]
-if {[llength [lsort -unique [lmap box $luma {$box yMin}]]] != 1} {
-  error "area budget: the luma macros do not stand in one row"
-}
 proc region {x y} {
   if {$x < $::row_x0} {
     return west

@@ -26,8 +26,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
   read_lef $lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+foreach macro $::env(SRAM_CELLS) {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $::env(CHECK_DEF)
 
 set db [ord::get_db]
@@ -85,8 +86,19 @@ if {$utilization > $target + 0.005} {
     [expr {100 * $utilization}] [expr {100 * $target}]]
 }
 
-# macros: upright orientations, the luma pairs facing across their channels, the field pair in the
-# north-east
+# macros: the level's own (the "macros" of its design description, CHECK_DESIGN), upright, the luma banks
+# by the arrangement of its flow settings, the field pair in the north-east
+set design_file [open [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "design.json"}]]
+set design_text [read $design_file]
+close $design_file
+if {![regexp {"macros":\s*\[([^\]]*)\]} $design_text -> macro_list]} {
+  fail "macros: the design description lists no macros"
+  set macro_list ""
+}
+set planned [regexp -all -inline {[\w]+} $macro_list]
+set luma_master [lsearch -inline $planned fakeram_256x*]
+set arrangement [expr {[dict exists $settings MACRO_LUMA_ARRANGEMENT] ? [dict get $settings MACRO_LUMA_ARRANGEMENT] : "row"}]
+set halves [expr {$arrangement eq "row" ? {whole} : {low high}}]
 set luma {}
 set field {}
 foreach inst [$block getInsts] {
@@ -98,35 +110,144 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] ni {R0 MX MY R180}} {
     fail "macro $name: orientation [$inst getOrient]"
   }
-  if {$master eq "fakeram_256x128" && [regexp {ref([01])_bank} $name -> ref] && [regexp {\[(\d+)\]} $name -> bank]} {
-    dict set luma $bank $ref $inst
-  } elseif {$master eq "fakeram7_256x32" && [regexp {field([01])} $name -> number]} {
+  set half [expr {[regexp {u_(low|high)$} $name -> part] ? $part : "whole"}]
+  if {$master eq $luma_master && [regexp {ref([01])_bank} $name -> ref] && [regexp {\[(\d+)\]} $name -> bank] && $half in $halves} {
+    dict set luma $bank $ref $half $inst
+  } elseif {$master eq "fakeram7_256x32" && $master in $planned && [regexp {field([01])} $name -> number]} {
     dict set field $number $inst
   } else {
     fail "macro $name: not one of the planned macros"
   }
 }
-set row_bottom {}
+
+# A macro's pins stand on its west edge, or its east edge when mirrored.
+proc pin_edge {inst} {
+  expr {[$inst getOrient] in {MY R180} ? [[$inst getBBox] xMax] : [[$inst getBBox] xMin]}
+}
+proc faces_east {inst} {
+  expr {[$inst getOrient] in {MY R180}}
+}
+
+# Each bank's halves stand together: stacked, the low one right under the high one on one pin edge, or
+# in two rows, side by side facing each other across one channel. The read data leave at the south of
+# an upright half and the north of a flipped one, and must face the aligner of its reference.
+set aligners {0 u_fwd_aligner 1 u_bwd_aligner}
+set rows {}
+set luma_count 0
 foreach bank {0 1 2 3} {
-  if {![dict exists $luma $bank 0] || ![dict exists $luma $bank 1]} {
-    fail "macros: luma bank $bank lacks a reference"
+  foreach ref {0 1} {
+    foreach half $halves {
+      if {![dict exists $luma $bank $ref $half]} {
+        fail "macros: luma bank $bank of reference $ref lacks its $half macro"
+      } else {
+        incr luma_count
+      }
+    }
+  }
+  if {![dict exists $luma $bank 0] || ![dict exists $luma $bank 1] ||
+      [dict size [dict get $luma $bank 0]] != [llength $halves] || [dict size [dict get $luma $bank 1]] != [llength $halves]} {
     continue
   }
-  set forward [dict get $luma $bank 0]
-  set backward [dict get $luma $bank 1]
-  if {[$forward getOrient] ne "MY" || [$backward getOrient] ne "R0"} {
-    fail "macros: bank $bank is [$forward getOrient] and [$backward getOrient], not MY and R0 facing each other"
-  }
-  if {[[$forward getBBox] xMax] >= [[$backward getBBox] xMin]} {
-    fail "macros: bank $bank has its forward macro east of its backward one"
-  }
-  foreach inst [list $forward $backward] {
-    lappend row_bottom [[$inst getBBox] yMin]
+  switch $arrangement {
+    row - stacked {
+      foreach half $halves {
+        set forward [dict get $luma $bank 0 $half]
+        set backward [dict get $luma $bank 1 $half]
+        if {[$forward getOrient] ne "MY" || [$backward getOrient] ne "R0"} {
+          fail "macros: bank $bank ($half) is [$forward getOrient] and [$backward getOrient], not MY and R0 facing each other"
+        }
+        if {[[$forward getBBox] xMax] >= [[$backward getBBox] xMin]} {
+          fail "macros: bank $bank ($half) has its forward macro east of its backward one"
+        }
+      }
+      foreach ref {0 1} {
+        if {$arrangement eq "stacked"} {
+          set low [dict get $luma $bank $ref low]
+          set high [dict get $luma $bank $ref high]
+          if {[pin_edge $low] != [pin_edge $high] || [[$low getBBox] yMax] != [[$high getBBox] yMin]} {
+            fail "macros: the halves of bank $bank of reference $ref are not stacked, the low one under the high one"
+          }
+        }
+        lappend rows [[[dict get $luma $bank $ref [lindex $halves 0]] getBBox] yMin]
+      }
+    }
+    two_rows {
+      foreach ref {0 1} {
+        set low [dict get $luma $bank $ref low]
+        set high [dict get $luma $bank $ref high]
+        set gap [expr {[pin_edge $high] - [pin_edge $low]}]
+        if {![faces_east $low] || [faces_east $high] || [[$low getBBox] yMin] != [[$high getBBox] yMin] ||
+            $gap <= 0 || $gap > 20 * $dbu} {
+          fail "macros: the halves of bank $bank of reference $ref do not face each other across one channel"
+        }
+        dict lappend rows $ref [[$low getBBox] yMin]
+      }
+    }
+    default {
+      fail "macros: the flow settings name the arrangement $arrangement, which this check does not know"
+    }
   }
 }
-if {[llength [lsort -unique $row_bottom]] > 1} {
+if {$arrangement eq "two_rows"} {
+  foreach ref {0 1} {
+    if {[dict exists $rows $ref] && [llength [lsort -unique [dict get $rows $ref]]] > 1} {
+      fail "macros: the halves of reference $ref do not stand in one row"
+    }
+  }
+} elseif {[llength [lsort -unique $rows]] > 1} {
   fail "macros: the luma macros do not stand in one row"
 }
+
+# Beside the aligner: each bank (its macro, or its two halves together) lies within 10 um, up or down,
+# of the band that holds the central 90% of its reference's aligner cells. The aligners serve every
+# bank of their reference, so their cells spread along the row and not under each bank, and the tile
+# registers between the banks and the aligners stand in the channels.
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
+}
+set aligner_boxes {}
+foreach {ref aligner} $aligners {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match "$aligner.*" [string map {\\ {}} [$inst getName]]] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] < 100} {
+    fail "macros: $aligner has [llength $xs] placed cells"
+    continue
+  }
+  dict set aligner_boxes $ref [list [percentile $xs 0.05] [percentile $ys 0.05] [percentile $xs 0.95] [percentile $ys 0.95]]
+}
+set far {}
+foreach bank [dict keys $luma] {
+  foreach ref [dict keys [dict get $luma $bank]] {
+    if {![dict exists $aligner_boxes $ref]} {
+      continue
+    }
+    set boxes [lmap inst [dict values [dict get $luma $bank $ref]] {$inst getBBox}]
+    set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lassign [dict get $aligner_boxes $ref] aligner_left aligner_bottom aligner_right aligner_top
+    set gap_y [expr {max(0, $aligner_bottom - $top, $bottom - $aligner_top)}]
+    if {$gap_y > 10 * $dbu} {
+      lappend far [format "bank %d of reference %d %.1f um" $bank $ref [expr {$gap_y / double($dbu)}]]
+    }
+  }
+}
+if {[llength $far]} {
+  fail "macros: banks more than 10 um from their aligner: [join $far {, }]"
+}
+if {$luma_count != 8 * [llength $halves]} {
+  fail "macros: $luma_count luma macros, not [expr {8 * [llength $halves]}]"
+}
+
 if {[dict size $field] != 2 || [[dict get $field 0] getOrient] ne "MY" || [[dict get $field 1] getOrient] ne "R0"} {
   fail "macros: the field macros are not an MY and R0 pair"
 } else {
@@ -311,8 +432,8 @@ if {$plain > 5} {
 }
 
 set report [open $::env(CHECK_REPORT) w]
-puts $report [format "utilization at the start %.1f%%, %d scan flops on %d chains, %d untouched spare flops on none" \
-  [expr {100 * $utilization}] [dict size $on_chain] $chains $spares]
+puts $report [format "utilization at the start %.1f%%, %d luma macros (%s), %d scan flops on %d chains, %d untouched spare flops on none" \
+  [expr {100 * $utilization}] $luma_count $arrangement [dict size $on_chain] $chains $spares]
 foreach failure $failures {
   puts $report "FAIL $failure"
 }

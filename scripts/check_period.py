@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Checks that the core period is set once, in constraints/mvr_period.sdc, and carried everywhere else.
 
-usage: check_period.py [ROOT]   (ROOT holds design.json, constraints/ and signoff/; default: the repository)
+usage: check_period.py [ROOT]   (ROOT holds design.json, designs/, constraints/ and signoff/; default: the repository)
 
 The mode constraints must source that file and clock clk at $core_period in func and layout, and the
-crossings must be bounded by it. design.json cannot read the constraints, so its clk period and
-target, and the +period_ns plusarg of every bench run, are compared with the one core_period line, as
-is the period goal of the sign-off configuration. Prints one PASS or FAIL line.
+crossings must be bounded by it. The design descriptions (design.json, and designs/mvr_c64.json for the
+level with split banks) cannot read the constraints, so their clk period and target, and the
++period_ns plusarg of every bench run, are compared with the one core_period line, as is the period
+goal of each level's sign-off configuration. Prints one PASS or FAIL line.
 """
 import json
 import re
@@ -17,7 +18,7 @@ root = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().pare
 problems = []
 try:
     text = (root / "constraints/mvr_period.sdc").read_text()
-    design = json.loads((root / "design.json").read_text())
+    designs = {name: json.loads((root / name).read_text()) for name in ("design.json", "designs/mvr_c64.json")}
 except (OSError, ValueError) as error:
     print(f"FAIL period: {error}")
     sys.exit(1)
@@ -28,25 +29,28 @@ if len(lines) != 1:
     sys.exit(1)
 period_ns = int(lines[0]) / 1000.0
 
-clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
-if len(clocks) != 1:
-    problems.append(f"{len(clocks)} clk entries in design.json")
-else:
-    for key in ("period_ns", "target_ns"):
-        if clocks[0].get(key) != period_ns:
-            problems.append(f"design.json clk {key} is {clocks[0].get(key)}")
+runs = 0
+for name, design in designs.items():
+    clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(clocks) != 1:
+        problems.append(f"{len(clocks)} clk entries in {name}")
+    else:
+        for key in ("period_ns", "target_ns"):
+            if clocks[0].get(key) != period_ns:
+                problems.append(f"{name} clk {key} is {clocks[0].get(key)}")
 
-runs = design.get("bench", {}).get("plusargs", [])
-if not runs:
-    problems.append("design.json lists no bench runs")
-for run in runs:
-    given = re.findall(r"\+period_ns=(\S+)", run)
-    try:
-        right = len(given) == 1 and float(given[0]) == period_ns
-    except ValueError:
-        right = False
-    if not right:
-        problems.append(f"bench run '{run}' does not give +period_ns={period_ns:.3f}")
+    plusargs = design.get("bench", {}).get("plusargs", [])
+    if not plusargs:
+        problems.append(f"{name} lists no bench runs")
+    runs += len(plusargs)
+    for run in plusargs:
+        given = re.findall(r"\+period_ns=(\S+)", run)
+        try:
+            right = len(given) == 1 and float(given[0]) == period_ns
+        except ValueError:
+            right = False
+        if not right:
+            problems.append(f"{name} bench run '{run}' does not give +period_ns={period_ns:.3f}")
 
 # the constraints read the one line
 for mode in ("func", "layout", "shift"):
@@ -70,7 +74,7 @@ except OSError as error:
     problems.append(str(error))
 
 # the sign-off goal of each level
-for level in ("mvr", "mvr_c"):
+for level in ("mvr", "mvr_c", "mvr_c64"):
     try:
         config = (root / f"signoff/{level}.toml").read_text()
         goal = re.search(r'figure = "period_ns"\s*\nmax = ([0-9.]+)', config)
@@ -82,5 +86,5 @@ for level in ("mvr", "mvr_c"):
 if problems:
     print(f"FAIL period: core period {period_ns:.3f} ns; " + "; ".join(problems))
     sys.exit(1)
-print(f"PASS period: the constraints, both levels' sign-off goals, design.json and its {len(runs)} bench runs carry "
+print(f"PASS period: the constraints, the three levels' sign-off goals, both design descriptions and their {runs} bench runs carry "
       f"the core period {period_ns:.3f} ns")

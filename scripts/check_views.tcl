@@ -8,7 +8,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $::env(VIEWS_VT) {
   read_lef [glob $platform/lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
 }
-foreach sram {fakeram_256x128 fakeram7_256x32} {
+foreach sram $::env(SRAM_CELLS) {
   read_lef $platform/lef/$sram.lef
 }
 read_lef $views/mvr.lef

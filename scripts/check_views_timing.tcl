@@ -13,7 +13,7 @@ foreach vt $::env(VIEWS_VT) {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
   }
 }
-foreach sram {fakeram_256x128 fakeram7_256x32} {
+foreach sram $::env(SRAM_CELLS) {
   read_liberty $platform/lib/NLDM/$sram.lib
 }
 

@@ -20,7 +20,7 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
 foreach library $libraries {
   read_liberty $library
 }
-foreach macro {fakeram_256x128 fakeram7_256x32} {
+foreach macro $::env(SRAM_CELLS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 

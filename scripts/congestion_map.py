@@ -58,10 +58,13 @@ def main():
 
     # macros
     macros = []
-    lefs = {"fakeram_256x128": (16.72, 84.0), "fakeram7_256x32": (8.36, 42.0)}
+    lefs = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0), "fakeram7_256x32": (8.36, 42.0)}
+    luma = []
     for cell, x, y, orient in re.findall(r"- \S+ (fakeram\w+) \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\w+)", text):
         width, height = lefs[cell]
         macros.append((int(x), int(y), int(x) + round(width * dbu), int(y) + round(height * dbu)))
+        if cell.startswith("fakeram_256x"):
+            luma.append(macros[-1])
 
     # guides: gcell size from the first one-gcell box
     boxes = []
@@ -96,8 +99,8 @@ def main():
             total += size * density[layer] * (1 - reserve.get(layer, 0.0))
         return total
 
-    # regions around the luma row (the tallest macros): west, south, channels, north and east
-    luma = [m for m in macros if m[3] - m[1] > 60 * dbu]
+    # regions around the luma banks' box: west, south, channels (with the band between two rows of
+    # halves), north and east
     luma_row = (min(m[0] for m in luma), min(m[1] for m in luma), max(m[2] for m in luma), max(m[3] for m in luma))
     def region(x, y):
         if x < luma_row[0]:

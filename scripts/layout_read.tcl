@@ -10,7 +10,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef [glob $platform/lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
 }
-foreach macro {fakeram_256x128 fakeram7_256x32} {
+foreach macro $::env(SRAM_CELLS) {
   read_lef $platform/lef/$macro.lef
 }
 read_def $layout

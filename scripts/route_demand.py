@@ -4,9 +4,10 @@
     route_demand.py DEF X0 Y0 X1 Y1
 
 Counts the length of every signal wire segment inside the box (um), on M2 to M7, for all nets and for
-two groups: the window read data (nets driven by a luma bank's read port, fakeram_256x128 rd_out) and
-the candidate broadcast (nets driven by an aligner's window registers, which feed the SAD array). The
-track length of a layer is the box's area over the layer's track pitch, from the DEF's TRACKS lines.
+two groups: the window read data (nets driven by a luma bank's read port, rd_out of its 256x128 macro
+or of either 256x64 half) and the candidate broadcast (nets driven by an aligner's window registers,
+which feed the SAD array). The track length of a layer is the box's area over the layer's track pitch,
+from the DEF's TRACKS lines.
 """
 
 import re
@@ -60,7 +61,7 @@ def main():
         groups = ["all"]
         for inst, pin in connections:
             cell = components.get(inst, "")
-            if cell == "fakeram_256x128" and pin.startswith("rd_out"):
+            if cell.startswith("fakeram_256x") and pin.startswith("rd_out"):
                 groups.append("read data")
                 break
             if re.match(r"u_(fwd|bwd)_aligner\\?\.window", inst) and pin in ("Q", "QN"):

@@ -59,7 +59,7 @@ foreach lib $libs {
     read_liberty $lib
   }
 }
-foreach macro {fakeram_256x128 fakeram7_256x32} {
+foreach macro $::env(SRAM_CELLS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
