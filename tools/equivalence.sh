@@ -20,7 +20,8 @@ for vt in $flavours; do
     lib_args+=(--lib "$lib") lib_list+=("'$lib'")
   done
 done
-for macro in fakeram_256x128 fakeram7_256x32; do
+test -n "${EQUIV_MACROS:-}" || { echo "equivalence: FAIL, no macros named (EQUIV_MACROS)"; exit 5; }
+for macro in $EQUIV_MACROS; do
   lib_args+=(--lib "$libs/$macro.lib") lib_list+=("'$libs/$macro.lib'")
 done
 
