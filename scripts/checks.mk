@@ -28,8 +28,8 @@ openroad_run := cd $(checks_project) && PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD)
 
 export SIMULATE OPENROAD PLATFORM_DIR
 
-check_targets := check-sram-models check-reset-x-rtl check-reset-x-netlist check-scan-shift check-clock-tree \
-  check-clock-slew check-slvt check-outline check-pins check-views check-abstract
+check_targets := check-sram-models check-sram-halves check-reset-x-rtl check-reset-x-netlist check-scan-shift \
+  check-clock-tree check-clock-slew check-slvt check-outline check-pins check-views check-abstract
 
 .PHONY: checks $(check_targets) checks-clean
 checks:
@@ -46,9 +46,25 @@ with_cells = $(MAKE) --no-print-directory -s -f $(checks_mk) $(checks_cells) \
   || { echo "FAIL $(1): no cell models from $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 
 # SRAM models
+sram_models := $(addprefix $(checks_project)/sim/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
+
 check-sram-models:
 	@$(verdict) sram-models $(checks_dir)/sram_models.log $(SIMULATE) sram_models_tb \
-	  $(checks_project)/sim/sram_models_tb.sv $(checks_srams)
+	  $(checks_project)/sim/sram_models_tb.sv $(sram_models)
+
+# The luma bank of two 256x64 halves against one 256x128 macro, once with the kit's models and once
+# with ours. The kit's models OR a write into the old word, and the two banks must agree there too.
+CHECKS_SRAM_HALVES ?= $(checks_project)/rtl/mvr_sram_256x128_halves.sv
+
+check-sram-halves:
+	@status=0; \
+	$(verdict) sram-halves $(checks_dir)/sram_halves_kit.log $(SIMULATE) sram_halves_tb +models=kit \
+	  $(checks_project)/sim/sram_halves_tb.sv $(CHECKS_SRAM_HALVES) \
+	  $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v || status=1; \
+	$(verdict) sram-halves $(checks_dir)/sram_halves.log $(SIMULATE) sram_halves_tb +models=project \
+	  $(checks_project)/sim/sram_halves_tb.sv $(CHECKS_SRAM_HALVES) \
+	  $(checks_project)/sim/fakeram_256x64.v $(checks_project)/sim/fakeram_256x128.v || status=1; \
+	exit $$status
 
 # control outputs after reset, from an all-unknown start
 check-reset-x-rtl:

@@ -1,4 +1,4 @@
-// Checks the project's models of both SRAM macros
+// Checks the project's models of the SRAM macros
 `timescale 1ns / 1ps
 
 module sram_models_tb;
@@ -9,6 +9,7 @@ module sram_models_tb;
   logic [7:0]   addr = '0;
   logic [127:0] wide_data = '0;
   logic [127:0] wide_read;
+  logic [63:0]  half_read;
   logic [31:0]  narrow_read;
 
   int checks = 0;
@@ -19,6 +20,15 @@ module sram_models_tb;
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wide_data),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+  fakeram_256x64 u_half (
+    .rd_out  (half_read),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wide_data[63:0]),
     .clk     (clk),
     .ce_in   (ce)
   );
@@ -48,9 +58,10 @@ module sram_models_tb;
 
   task automatic expect_read(input string what, input logic [127:0] wanted);
     checks++;
-    if (wide_read !== wanted || narrow_read !== wanted[31:0]) begin
+    if (wide_read !== wanted || half_read !== wanted[63:0] || narrow_read !== wanted[31:0]) begin
       failures++;
-      $display("sram models: %s: read %h and %h, expected %h", what, wide_read, narrow_read, wanted);
+      $display("sram models: %s: read %h, %h and %h, expected %h", what, wide_read, half_read, narrow_read,
+               wanted);
     end
   endtask
 
@@ -95,7 +106,7 @@ module sram_models_tb;
     expect_read("after a write at an unknown address", 'x);
 
     if (failures == 0) begin
-      $display("PASS sram-models: %0d checks on fakeram_256x128 and fakeram7_256x32", checks);
+      $display("PASS sram-models: %0d checks on fakeram_256x128, fakeram_256x64 and fakeram7_256x32", checks);
     end else begin
       $display("FAIL sram-models: %0d of %0d checks failed", failures, checks);
     end
