@@ -21,7 +21,9 @@ CHECKS_DIR ?= $(checks_project)/build/checks
 checks_dir := $(CHECKS_DIR)
 CHECKS_DESIGN ?= $(checks_project)/design.json
 checks_rtl := $(addprefix $(checks_project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))' 2>/dev/null))
-checks_srams := $(checks_project)/sim/fakeram_256x128.v $(checks_project)/sim/fakeram7_256x32.v
+checks_macros := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["macros"]))' 2>/dev/null)
+checks_srams := $(patsubst %,$(checks_project)/sim/%.v,$(checks_macros))
+checks_srams_missing := $(filter-out $(wildcard $(checks_srams)),$(checks_srams))
 checks_cells := $(checks_dir)/cells/asap7_cells.v
 verdict := $(checks_project)/scripts/verdict.sh
 openroad_run := cd $(checks_project) && PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -threads 3 -exit
@@ -44,6 +46,10 @@ $(checks_cells): $(checks_project)/sim/cell_models.sh
 # $(call with_cells,check name)
 with_cells = $(MAKE) --no-print-directory -s -f $(checks_mk) $(checks_cells) \
   || { echo "FAIL $(1): no cell models from $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+
+# $(call srams_present,check name): the level's macros must each have a model sim/MACRO.v
+srams_present = $(if $(checks_macros),,echo "FAIL $(1): no macros read from $(CHECKS_DESIGN)"; exit 1) \
+  $(if $(checks_srams_missing),echo "FAIL $(1): no SRAM model $(checks_srams_missing) for the macros of $(CHECKS_DESIGN)"; exit 1)
 
 # SRAM models
 sram_models := $(addprefix $(checks_project)/sim/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
@@ -68,20 +74,23 @@ check-sram-halves:
 
 # control outputs after reset, from an all-unknown start
 check-reset-x-rtl:
+	@$(call srams_present,reset-x-rtl)
 	@$(call with_cells,reset-x-rtl)
 	@test -n "$(checks_rtl)" || { echo "FAIL reset-x-rtl: no RTL files in design.json"; exit 1; }
 	@$(verdict) reset-x-rtl $(checks_dir)/reset_x_rtl.log $(SIMULATE) reset_x_tb +check=reset-x-rtl \
 	  $(checks_project)/sim/reset_x_tb.sv $(checks_rtl) $(checks_srams) $(checks_cells)
 
 check-reset-x-netlist:
+	@$(call srams_present,reset-x-netlist)
 	@$(call with_cells,reset-x-netlist)
 	@$(verdict) reset-x-netlist $(checks_dir)/reset_x_netlist.log $(SIMULATE) reset_x_tb +check=reset-x-netlist \
 	  $(checks_project)/sim/reset_x_tb.sv $(CHECKS_SYNTH_NETLIST) $(checks_srams) $(checks_cells)
 
 # scan shift through every chain of the layout
 check-scan-shift:
+	@$(call srams_present,scan-shift)
 	@$(call with_cells,scan-shift)
-	@cd $(checks_project) && sim/scan_shift.sh $(CHECKS_DEF) $(checks_dir)/scan $(checks_cells)
+	@cd $(checks_project) && sim/scan_shift.sh $(CHECKS_DEF) $(checks_dir)/scan $(checks_cells) $(checks_srams)
 
 # Clock measurements: one session for each corner and mode, from parasitics extracted once. They are
 # taken again when the layout, the constraints, the scripts or these settings change.
