@@ -23,6 +23,9 @@ CHECKS_DESIGN ?= $(checks_project)/design.json
 checks_rtl := $(addprefix $(checks_project)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["files"]))' 2>/dev/null))
 checks_macros := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECKS_DESIGN)"))["macros"]))' 2>/dev/null)
 checks_srams := $(patsubst %,$(checks_project)/sim/%.v,$(checks_macros))
+# the macros' views for the layout scripts, unless the flow has named them
+SRAM_CELLS ?= $(checks_macros)
+export SRAM_CELLS
 checks_srams_missing := $(filter-out $(wildcard $(checks_srams)),$(checks_srams))
 checks_cells := $(checks_dir)/cells/asap7_cells.v
 verdict := $(checks_project)/scripts/verdict.sh
@@ -174,8 +177,12 @@ timing-grade: $(if $(filter $(clock_dir)/mvr.spef,$(GRADE_SPEF)),$(clock_dir)/mv
 
 # The views' LEF abstract must match the final layout, pin by pin. mvr's must also be release 1.3's
 # byte for byte (release 1.2's too), so that the chip keeps the abstract it has; mvr_c's is its own.
+# mvr_c64 takes mvr_c 1.0's place under the chip's abstract of it, so its PIN sections (signal pins and
+# the M8 and M9 supply mesh), taken in order, must be those of mvr_c 1.0's LEF (C3, ee4432cb...) byte for
+# byte; its obstructions are its own.
 LEVEL ?= mvr
 ABSTRACT_SHA256 ?= $(if $(filter mvr,$(LEVEL)),7cd52cd5567ea5338f7680fbde0fdf53891bda6c35a71ecdbca580c6eb036d5e)
+ABSTRACT_PINS_SHA256 ?= $(if $(filter mvr_c64,$(LEVEL)),23bb0aa274652d466d3680178153b594af6cddf3d218509380aa2bbedc865ced)
 .PHONY: check-abstract
 check-abstract:
 	@lef=$(VIEWS_DIR)/mvr.lef; test -s $$lef || { echo "FAIL abstract: $$lef is missing"; exit 1; }
@@ -184,6 +191,10 @@ check-abstract:
 	@if [ -n "$(ABSTRACT_SHA256)" ]; then sum=$$(sha256sum $(VIEWS_DIR)/mvr.lef | cut -d' ' -f1); \
 	  if [ "$$sum" = "$(ABSTRACT_SHA256)" ]; then echo "PASS abstract: mvr.lef is release 1.3's (SHA-256 $$(echo $$sum | cut -c1-8)...)"; \
 	  else echo "FAIL abstract: mvr.lef differs from release 1.3's (SHA-256 $$sum)"; exit 1; fi; \
+	elif [ -n "$(ABSTRACT_PINS_SHA256)" ]; then \
+	  pins=$$(grep -c '^  PIN ' $(VIEWS_DIR)/mvr.lef); sum=$$(awk '/^  PIN /,/^  END /' $(VIEWS_DIR)/mvr.lef | sha256sum | cut -d' ' -f1); \
+	  if [ "$$pins" -gt 0 ] && [ "$$sum" = "$(ABSTRACT_PINS_SHA256)" ]; then echo "PASS abstract: the $$pins pins of mvr.lef are mvr_c 1.0's byte for byte"; \
+	  else echo "FAIL abstract: the $$pins pins of mvr.lef differ from mvr_c 1.0's (SHA-256 $$sum)"; exit 1; fi; \
 	else echo "PASS abstract: $(LEVEL) has no earlier abstract to keep, so only the layout check above applies"; fi
 
 # hand-off views against each other and against the flat timing
