@@ -52,10 +52,10 @@ ci-early: flow-early
 # A release from a clean checkout: the reference of release 1.0's pins, the layout to GDS and its views,
 # the whole sign-off, the final netlist's equivalence with the RTL, and the checks that sign-off does not
 # make, on the final layout.
-signoff: $(reference_def) flow-final signoff-run
+signoff: $(level_reference_def) flow-final signoff-run
 	@status=0; $(MAKE) --no-print-directory flow-equivalence-final || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # SIGNOFF_ARGS=--record after a change that moves the figures, --release for a release
-signoff-run: $(reference_def)
+signoff-run: $(level_reference_def)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(LEVEL)

@@ -109,7 +109,10 @@ set pair_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
 # the south and the aligners and the SAD array settle under the row. The row therefore stands above the
 # middle, with three fifths of the free height below it, which evens the cell density of the two strips.
 # In two rows the share is that of the free height left beside the band (MACRO_ROW_BAND, um).
-set row_height [expr {$arrangement eq "two_rows" ? 2 * $luma_height + [setting MACRO_ROW_BAND 24.0] : [dict get {row 1 stacked 2} $arrangement] * $luma_height}]
+# Stacked halves stand MACRO_STACK_GAP (um) apart. The high half's first read pin lies 0.05 um above its
+# foot, and its wires broke the M4 spacing to the low half where the two abutted.
+set stack_gap [expr {$arrangement eq "stacked" ? [setting MACRO_STACK_GAP 0.0] : 0.0}]
+set row_height [expr {$arrangement eq "two_rows" ? 2 * $luma_height + [setting MACRO_ROW_BAND 24.0] : [dict get {row 1 stacked 2} $arrangement] * $luma_height + $stack_gap}]
 set free_height [expr {$core_top - $core_bottom - $row_height}]
 set row_bottom [expr {$core_bottom + 0.54 * round([setting MACRO_ROW_SOUTH_SHARE 0.6] * $free_height / 0.54)}]
 set pair_pitch [expr {2 * $luma_width + $luma_channel + $pair_gap}]
@@ -129,7 +132,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
       place [dict get $banks 1 $bank whole] $facing_x $row_bottom R0
     }
     stacked {
-      foreach {half y} [list low $row_bottom high [expr {$row_bottom + $luma_height}]] {
+      foreach {half y} [list low $row_bottom high [expr {$row_bottom + $luma_height + $stack_gap}]] {
         place [dict get $banks 0 $bank $half] $x $y MY
         place [dict get $banks 1 $bank $half] $facing_x $y R0
       }

@@ -12,3 +12,6 @@ include $(dir $(DESIGN_CONFIG))mvr_c.mk
 # of that height below its row (runs/mvr_c64_floorplan.rst, arrangement C).
 export MACRO_LUMA_ARRANGEMENT = stacked
 export MACRO_ROW_SOUTH_SHARE = 0.5
+# The halves stand 1.08 um apart, a gap that their two 0.54 um halos close to rows. Abutting, the
+# router left 8 M4 spacing faults between each low half and the wires to its high half's first pin.
+export MACRO_STACK_GAP = 1.08

@@ -30,11 +30,34 @@ $(reference_def): $(reference_dir)/stamp
 	  "$$(pwd -P)/build/flow/$(reference_stage)/mvr.def"
 	cp $(reference_source)/build/flow/$(reference_stage)/mvr.def $@
 
+# Pins and outline of mvr_c 1.0 (commit 5bd04d0), the reference of mvr_c64's frozen check, rebuilt the
+# same way from that commit's own flow for LEVEL=mvr_c through global placement.
+reference_c_commit := 5bd04d0
+reference_c_dir := $(project)/build/reference/mvr_c_1_0
+reference_c_source := $(reference_c_dir)/src
+reference_c_def := $(reference_c_dir)/pins.def
+
+$(reference_c_dir)/stamp: FORCE
+	@mkdir -p $(reference_c_dir)
+	@{ git -C $(project) rev-parse $(reference_c_commit)^{commit} && echo '$(reference_stage) $(reference_threads)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "reference: $(reference_c_commit) to be rebuilt"; fi
+
+$(reference_c_def): $(reference_c_dir)/stamp
+	rm -rf $(reference_c_source) $@
+	mkdir -p $(reference_c_source)
+	git -C $(project) archive $(reference_c_commit) | tar -x -C $(reference_c_source)
+	cd $(reference_c_source) && MAKEFLAGS= $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=mvr_c FLOW_THREADS=$(reference_threads) \
+	  "$$(pwd -P)/build/mvr_c/$(reference_stage)/mvr.def"
+	cp $(reference_c_source)/build/mvr_c/$(reference_stage)/mvr.def $@
+
+# the reference that each level's frozen check reads
+level_reference_def = $(if $(filter mvr_c64,$(LEVEL)),$(reference_c_def),$(reference_def))
+
 # pin list for the flow, written again from the reference
 .PHONY: reference pin-list pin-list-check FORCE
 FORCE:
 
-reference: $(reference_def)
+reference: $(reference_def) $(reference_c_def)
 
 pin-list: $(reference_def)
 	$(PYTHON) $(project)/flow/pin_list.py --commit $(reference_commit) --stage $(reference_stage) $< $(project)/flow/pins.csv

@@ -164,8 +164,9 @@ foreach bank {0 1 2 3} {
         if {$arrangement eq "stacked"} {
           set low [dict get $luma $bank $ref low]
           set high [dict get $luma $bank $ref high]
-          if {[pin_edge $low] != [pin_edge $high] || [[$low getBBox] yMax] != [[$high getBBox] yMin]} {
-            fail "macros: the halves of bank $bank of reference $ref are not stacked, the low one under the high one"
+          set gap [expr {[[$high getBBox] yMin] - [[$low getBBox] yMax]}]
+          if {[pin_edge $low] != [pin_edge $high] || $gap < 0 || $gap > 2 * $dbu} {
+            fail "macros: the halves of bank $bank of reference $ref are not stacked, the low one within 2 um under the high one"
           }
         }
         lappend rows [[[dict get $luma $bank $ref [lindex $halves 0]] getBBox] yMin]
