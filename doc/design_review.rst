@@ -10,8 +10,9 @@ review of that job, made before it started. DR35 to DR39 are the findings of
 the review of the 1.25 GHz grade (release 1.4), made before it started, and
 DR40 to DR44 those of the review of release 1.5's power work, made before
 it started. DR45 to DR49 are the findings of the review of the derivative
-``mvr_c``, release 1.5 in a smaller outline, made before it started. The
-last column names the testbench run (``+test=NAME``) or the sign-off check
+``mvr_c``, release 1.5 in a smaller outline, made before it started, and
+DR50 to DR53 those of the review of ``mvr_c64``, ``mvr_c`` with each luma
+bank in two 256x64 macros, made before it started. The last column names the testbench run (``+test=NAME``) or the sign-off check
 that covers each case.
 
 .. list-table::
@@ -482,3 +483,47 @@ that covers each case.
      - The first commit adds ``signoff/mvr_c.limits.toml`` and
        ``signoff/mvr_c.toml``, which includes it
      - ``signoff lock``; CI on commit 266c599
+   * - DR50
+     - An IR budget that counted the SRAM estimate and not the macros' model
+       power would miss that 16 halves double the model power, since the
+       kit's 256x64 model draws a whole bank's clock-pin energy
+     - Serious
+     - The budget counts each macro's model power and the limit's estimate
+       (about 145 mW against C3's 111.35 mW) and expects 2.7% to 3.0%, so
+       sign-off's ``power`` and ``ir`` ran on the first routed layout before
+       closure
+     - ``runs/mvr_c64_area_budget.rst``; run H1's ``ir``: 146.4 mW, 1.90%
+       VDD and 2.22% VSS, and the release runs
+   * - DR51
+     - The floorplan script and check assumed one macro per channel side in
+       one row: the channel width counted two macros' pins, and the check
+       knew only whole banks
+     - Serious
+     - ``MACRO_LUMA_ARRANGEMENT`` (row, stacked, two rows) sets the
+       placement, the channel counts the pins of every half that faces it
+       (556 for a stacked pair), and the check holds all 16 halves, each
+       bank's two halves together and each bank within 10 um of its
+       aligner's band
+     - ``make flow-floorplan-check LEVEL=mvr_c64`` in CI; the check failed on
+       a copy of the placed DEF with two halves of different banks swapped
+   * - DR52
+     - A split bank wrapper that could not be chosen per level would change
+       ``mvr`` and ``mvr_c``, and one never simulated beside today's could
+       differ from it unseen
+     - Serious
+     - The wrapper ``mvr_sram_256x128`` has a second file with two halves,
+       which only ``designs/mvr_c64.json`` lists; a simulation runs it beside
+       one 256x128 macro with random and back-to-back accesses
+     - ``check-sram-halves`` (kit's and own models; failed on a copy with the
+       halves' write data exchanged); ``mvr`` and ``mvr_c`` rebuilt to their
+       released DEFs byte for byte; sign-off's mutants on ``mvr_c64`` (30 of
+       30, the one in the wrapper caught)
+   * - DR53
+     - The SRAM derate named the 256x128 macro, so ``mvr_c64``'s halves would
+       have had no derate for their typical-only views
+     - Serious
+     - ``constraints/mvr_common.sdc`` takes every level's macros by the
+       pattern ``*/fakeram*``; ``mvr`` and ``mvr_c`` rebuilt with it to their
+       released layouts byte for byte
+     - sign-off's ``sdc`` and ``slack`` checks of ``mvr_c64`` in the release
+       runs

@@ -174,6 +174,13 @@ Memories
      - 8.36 x 42.0
      - Window of the second intermediate vector field, read by hop 2
 
+In the derivative ``mvr_c64`` each luma bank is two ``fakeram_256x64`` macros
+of 16.72 x 42.0 um, ``u_low`` with bits 63 to 0 of the word and ``u_high`` with
+bits 127 to 64, which take the same clock, enables and address in every cycle
+(``rtl/mvr_sram_256x128_halves.sv``, listed by ``designs/mvr_c64.json`` in
+place of ``rtl/mvr_sram_256x128.sv``). It holds 18 macros of the same total
+area, and the bank wrapper's ports, and so everything above it, are unchanged.
+
 The four banks of a reference hold its 128 x 128 window exactly. A bank has
 256 words, one for each of 16 bands of 8 rows in each of 16 column slots, and
 a word is a 4x4 tile, so the four banks hold 16,384 samples. A field macro has
@@ -921,6 +928,14 @@ and the placement's target density rises to 0.68. Its pins keep every edge's
 order at 0.8925 of their positions here. ``runs/mvr_c_area_budget.rst``
 derives these figures, and ``runs/mvr_c_floorplan.rst`` compares the row at
 other heights.
+
+``mvr_c64`` keeps ``mvr_c``'s die, pins and row. Each bank's slot holds its
+two halves stacked, the low half under the high one and 1.08 um apart, both
+facing the bank's channel, which now faces four halves (556 signal pins,
+12.31 um). The high halves' read data leave the row 43 um above its foot, so
+the row stands in the middle of the free height rather than three fifths up.
+``runs/mvr_c64_area_budget.rst`` and ``runs/mvr_c64_floorplan.rst`` give the
+budget and the arrangements tried.
 
 The known risks are:
 
