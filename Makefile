@@ -19,7 +19,7 @@ export CHECKS_DEF CHECKS_SYNTH_NETLIST CHECKS_DIR VIEWS_DIR LEVEL_SETTINGS CHECK
 include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci ci-parts ci-function ci-early ci-mvr_c ci-mvr_c64 check-period signoff signoff-run lock
+.PHONY: ci ci-parts ci-function ci-function-mvr_c64 ci-early ci-mvr_c ci-mvr_c64 check-period signoff signoff-run lock
 
 # every landing: the specification's checks of the sources, the flow through global placement,
 # equivalence of its netlist, the early sign-off of the placed DEF and the floorplan check
@@ -27,15 +27,20 @@ include scripts/checks.mk
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parts
 
-ci-parts: lock check-period ci-function ci-flow ci-early ci-mvr_c ci-mvr_c64 pin-list-mvr_c-check
+ci-parts: lock check-period ci-function ci-function-mvr_c64 ci-flow ci-early ci-mvr_c ci-mvr_c64 pin-list-mvr_c-check \
+  check-sram-halves
 
 # the derivatives' flows through global placement, their checks and their early sign-offs, each in its
-# own folder; mvr_c64's own RTL also gets the specification's checks of the sources
+# own folder; mvr_c64's own RTL also gets the specification's checks of the sources, started early
+# because they take longest
 ci-mvr_c:
 	$(MAKE) --no-print-directory LEVEL=mvr_c ci-flow ci-early
 
 ci-mvr_c64:
-	$(MAKE) --no-print-directory LEVEL=mvr_c64 ci-flow ci-early ci-function
+	$(MAKE) --no-print-directory LEVEL=mvr_c64 ci-flow ci-early
+
+ci-function-mvr_c64:
+	$(MAKE) --no-print-directory LEVEL=mvr_c64 ci-function
 
 # design.json's clock and bench runs carry the core period of constraints/mvr_period.sdc
 check-period:
@@ -44,8 +49,10 @@ check-period:
 lock:
 	$(SIGNOFF) lock
 
+# Each level's source checks take five cores, so two of them and the flows share the machine.
+CI_CORES ?= 5
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci$(level_suffix)
+	$(SIGNOFF) run $(CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci$(level_suffix)
 
 ci-early: flow-early
 
