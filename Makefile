@@ -33,14 +33,19 @@ ci-parts: lock check-period ci-function ci-function-mvr_c64 ci-flow ci-early ci-
 # the derivatives' flows through global placement, their checks and their early sign-offs, each in its
 # own folder; mvr_c64's own RTL also gets the specification's checks of the sources, started early
 # because they take longest
+# The level's check folders and inputs are exported for the checks, so a make of another level must
+# not inherit them: two levels' SLVT checks once wrote into one log.
+other_level = env -u CHECKS_DEF -u CHECKS_SYNTH_NETLIST -u CHECKS_DIR -u VIEWS_DIR -u LEVEL_SETTINGS -u CHECKS_DESIGN \
+  $(MAKE) --no-print-directory LEVEL=$(1)
+
 ci-mvr_c:
-	$(MAKE) --no-print-directory LEVEL=mvr_c ci-flow ci-early
+	$(call other_level,mvr_c) ci-flow ci-early
 
 ci-mvr_c64:
-	$(MAKE) --no-print-directory LEVEL=mvr_c64 ci-flow ci-early
+	$(call other_level,mvr_c64) ci-flow ci-early
 
 ci-function-mvr_c64:
-	$(MAKE) --no-print-directory LEVEL=mvr_c64 ci-function
+	$(call other_level,mvr_c64) ci-function
 
 # design.json's clock and bench runs carry the core period of constraints/mvr_period.sdc
 check-period:

@@ -191,7 +191,8 @@ flow-floorplan-check: $(work)/$(ci_stage)/mvr.def
 
 # the SLVT share of the placed design (the swap comes after the tree; make signoff checks the final layout)
 flow-slvt-check: $(work)/$(ci_stage)/mvr.def
-	@$(MAKE) --no-print-directory -s -f $(project)/scripts/checks.mk check-slvt CHECKS_DEF=$(work)/$(ci_stage)/mvr.def
+	@$(MAKE) --no-print-directory -s -f $(project)/scripts/checks.mk check-slvt CHECKS_DEF=$(work)/$(ci_stage)/mvr.def \
+	  CHECKS_DIR=$(work)/checks_placed
 
 flow-equivalence: $(work)/$(ci_stage)/mvr.def
 	$(call equivalence,$(RTL_FILES),$(work)/$(ci_stage)/mvr_noscan.v,$(synth_dir),$(work)/equivalence,$(patsubst %VT,%,$(CELL_VT)),$(FLOW_THREADS))
