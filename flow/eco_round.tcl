@@ -5,7 +5,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set out $::env(ECO_DIR)
-set margin $::env(HOLD_SLACK_MARGIN)
+# A level may give the round a hold margin of its own (ECO_HOLD_MARGIN, ps), over the tree stage's
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 
 # parasitics
 # Sign-off's own extraction is read where a timing run left it, so that the repair sees its figures.

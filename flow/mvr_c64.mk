@@ -15,3 +15,9 @@ export MACRO_ROW_SOUTH_SHARE = 0.5
 # The halves stand 1.08 um apart, a gap that their two 0.54 um halos close to rows. Abutting, the
 # router left 8 M4 spacing faults between each low half and the wires to its high half's first pin.
 export MACRO_STACK_GAP = 1.08
+
+# ECO round
+# The round repairs hold to 7 ps over our own extraction, where the tree stage keeps 5 ps. At 5 ps it
+# ended at 5.6 ps and sign-off read 4.3 ps on the pixel inputs' registers (run H2); raising the margin
+# of the tree stage as well moved the whole layout and cost 14 ps of setup (run H4).
+export ECO_HOLD_MARGIN = 7
