@@ -6,6 +6,26 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
+# Root buffer
+# A level may pull the tree's root buffer to the core's foot above the clk pin (CLOCK_ROOT_AT_PIN), so
+# that the port's driver sees a short net and the root buffer drives the long one.
+if {[info exists ::env(CLOCK_ROOT_AT_PIN)] && $::env(CLOCK_ROOT_AT_PIN)} {
+  set port [$block findBTerm clk]
+  set roots [lsearch -all -inline -glob [lmap iterm [[$port getNet] getITerms] {[$iterm getInst] getName}] clkbuf_*]
+  if {[llength $roots] != 1} {
+    utl::error FLW 934 "Clock tree: the clk port drives [llength $roots] root buffers, not one."
+  }
+  set root [$block findInst [lindex $roots 0]]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  lassign [$root getLocation] old_x old_y
+  $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + round(1.08 * $dbu)}]
+  $root setPlacementStatus PLACED
+  utl::info FLW 935 [format "Clock tree: root buffer %s moved from (%.2f, %.2f) to the clk pin's column." [$root getName] \
+    [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}]]
+  estimate_parasitics -placement
+}
+
 # Whether a net carries the plain clock of a port, through buffers only; a gated branch never serves.
 proc plain_clock {net port} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -49,11 +69,19 @@ foreach inst [$block getInsts] {
 # 20 ps through the buffer at the slow corner, comes MACRO_CLOCK_LEAD before the earliest flop that
 # drives the SRAM's inputs. The early clock pays part of the SRAM's 50 ps hold time, which would
 # otherwise take several hold buffers on every input in the channels. A tap serves two SRAM buffers
-# at most: with the clock gates nearer the root (release 1.5) the ungated tree has fewer buffers, and
-# with one buffer a tap a bank found only a tap 38 ps after its aim and became the latest sink of the tree
-# (342.5 ps at SS in R42, against 350 ps of insertion allowed).
+# at most, unless the level allows more: with the clock gates nearer the root (release 1.5) the
+# ungated tree has fewer buffers, and with one buffer a tap a bank found only a tap 38 ps after its
+# aim and became the latest sink of the tree (342.5 ps at SS in R42, against 350 ps of insertion
+# allowed).
 set lead $::env(MACRO_CLOCK_LEAD)
 set buffer_delay 20.0
+# A level with more SRAMs over the same row may let a tap serve more of them (MACRO_CLOCK_TAP_SHARE)
+# and reach further for one (MACRO_CLOCK_REACH, um). A buffer on a tap more than MACRO_CLOCK_PIN_SIDE um
+# away (40 by default) stands beside the tap's driver and drives the long wire itself, so the tap's
+# own sinks keep their arrival.
+set share [expr {[info exists ::env(MACRO_CLOCK_TAP_SHARE)] ? $::env(MACRO_CLOCK_TAP_SHARE) : 2}]
+set reach [expr {[info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 40}]
+set pin_side [expr {[info exists ::env(MACRO_CLOCK_PIN_SIDE)] ? $::env(MACRO_CLOCK_PIN_SIDE) : 40}]
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set used {}
 set index 0
@@ -77,24 +105,28 @@ foreach {name net_name} $::sram_clocks {
   foreach tap $taps {
     lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {([dict exists $used $net] && [dict get $used $net] >= 2) || $distance > 40} {
+    if {([dict exists $used $net] && [dict get $used $net] >= $share) || $distance > $reach} {
       continue
     }
     set cost [expr {abs($arrival + $buffer_delay - ($earliest - $lead))}]
     if {![llength $best] || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $distance]
+      set best [list $cost $net $arrival $distance $x $y]
     }
   }
   if {![llength $best]} {
-    utl::error FLW 931 "Clock tree: no tap of clk within 40 um of $name."
+    utl::error FLW 931 "Clock tree: no tap of clk within $reach um of $name."
   }
-  lassign $best cost tap_net arrival distance
+  lassign $best cost tap_net arrival distance tap_x tap_y
   dict incr used $tap_net
 
   # The buffer stands just off the pin edge, where the legalizer finds it a site.
   set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$pin_x + $side * round(1.0 * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
+  if {$distance > $pin_side} {
+    $buffer setLocation [expr {$tap_x + round(1.0 * $dbu)}] $tap_y
+  } else {
+    $buffer setLocation [expr {$pin_x + $side * round(1.0 * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
+  }
   $buffer setPlacementStatus PLACED
   set clock_net [odb::dbNet_create $block "clknet_sram_$index"]
   $clock_net setSigType CLOCK

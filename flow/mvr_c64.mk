@@ -16,6 +16,23 @@ export MACRO_ROW_SOUTH_SHARE = 0.5
 # router left 8 M4 spacing faults between each low half and the wires to its high half's first pin.
 export MACRO_STACK_GAP = 1.08
 
+# clock tree
+# Eighteen SRAM clock buffers find their taps among the same leaves as mvr_c's ten, and the low halves'
+# clock pins stand at mid-height in the channels, where the leaves come late. Within 40 um and with two
+# buffers a tap, one low half took a tap 38 um away and 67 ps late, and its clock pin became the tree's
+# latest sink (401 ps at SS, run H7); three buffers a tap alone left the same choice (run H8). A buffer
+# may reach 60 um for its tap, and a tap may serve three. Hung at the SRAM's pin, such a buffer's long
+# stub made its tap's flops late, and a spare flop there the tree's latest sink (358 ps, run H9). With
+# the far buffers at their taps, the stubs of the near ones still left an aligner flop at 354 ps (run
+# H10), so every SRAM buffer stands at its tap and drives the wire to its SRAM.
+export MACRO_CLOCK_TAP_SHARE = 3
+export MACRO_CLOCK_REACH = 60
+export MACRO_CLOCK_PIN_SIDE = 0
+# The tree builder put its root buffer 49 um up a channel, where mvr_c's stood 27 um above the clk
+# pin, and the port's driver took 24.9 ps over that wire against 15.3 ps; the tree's mean arrival was
+# 25 ps later than C3's and its latest register 354 ps (run H11). The root now stands at the pin.
+export CLOCK_ROOT_AT_PIN = 1
+
 # ECO round
 # The round repairs hold to 7 ps over our own extraction, where the tree stage keeps 5 ps. At 5 ps it
 # ended at 5.6 ps and sign-off read 4.3 ps on the pixel inputs' registers (run H2); raising the margin
