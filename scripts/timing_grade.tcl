@@ -176,9 +176,17 @@ if {![string is double -strict $mean] || $mean <= 0} {
 }
 set leads [open $out/sram_clock_$corner.txt w]
 puts $leads [format "registers' mean clock arrival %.1f ps" $mean]
-set sram_clocks [get_pins -quiet {*u_macro/clk}]
-if {[llength $sram_clocks] != 10} {
-  error "expected 10 SRAM clock pins, found [llength $sram_clocks]"
+# every macro's clock pin: ten in mvr and mvr_c, eighteen where each bank is two halves
+set sram_clocks {}
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr sram_count
+    lappend sram_clocks {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name == clk"]
+  }
+}
+if {$sram_count < 10 || [llength $sram_clocks] != $sram_count} {
+  error "expected a clock pin on each of the $sram_count SRAMs, found [llength $sram_clocks]"
 }
 foreach pin $sram_clocks {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
