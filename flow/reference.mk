@@ -31,7 +31,8 @@ $(reference_def): $(reference_dir)/stamp
 	cp $(reference_source)/build/flow/$(reference_stage)/mvr.def $@
 
 # Pins and outline of mvr_c 1.0 (commit 5bd04d0), the reference of mvr_c64's frozen check, rebuilt the
-# same way from that commit's own flow for LEVEL=mvr_c through global placement.
+# same way from that commit's own flow for LEVEL=mvr_c through global placement. Its 256x128 macros are
+# dropped with their connections (flow/def_drop_cells.py), since they have no view in mvr_c64's set.
 reference_c_commit := 5bd04d0
 reference_c_dir := $(project)/build/reference/mvr_c_1_0
 reference_c_source := $(reference_c_dir)/src
@@ -42,13 +43,14 @@ $(reference_c_dir)/stamp: FORCE
 	@{ git -C $(project) rev-parse $(reference_c_commit)^{commit} && echo '$(reference_stage) $(reference_threads)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "reference: $(reference_c_commit) to be rebuilt"; fi
 
-$(reference_c_def): $(reference_c_dir)/stamp
+$(reference_c_def): $(reference_c_dir)/stamp $(project)/flow/def_drop_cells.py
 	rm -rf $(reference_c_source) $@
 	mkdir -p $(reference_c_source)
 	git -C $(project) archive $(reference_c_commit) | tar -x -C $(reference_c_source)
 	cd $(reference_c_source) && MAKEFLAGS= $(MAKE) --no-print-directory -f flow/flow.mk LEVEL=mvr_c FLOW_THREADS=$(reference_threads) \
 	  "$$(pwd -P)/build/mvr_c/$(reference_stage)/mvr.def"
-	cp $(reference_c_source)/build/mvr_c/$(reference_stage)/mvr.def $@
+	$(PYTHON) $(project)/flow/def_drop_cells.py $(reference_c_source)/build/mvr_c/$(reference_stage)/mvr.def $@ \
+	  fakeram_256x128
 
 # the reference that each level's frozen check reads
 level_reference_def = $(if $(filter mvr_c64,$(LEVEL)),$(reference_c_def),$(reference_def))
