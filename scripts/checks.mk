@@ -161,8 +161,9 @@ check-outline:
 check-pins:
 	@$(call layout_check,pin-edges,check_pins.tcl)
 
-# Grade timing report (not a check): failing endpoints by unit, each unit's worst path and both cycles of
-# the hop, setup at SS and hold at FF in func, from GRADE_SPEF (default: the extraction above).
+# Grade timing report (not a check): failing endpoints by unit (or those under GRADE_SLACK_MAX ps, in the
+# bins GRADE_BINS), each unit's worst path and both cycles of the hop, setup at SS and hold at FF in
+# func, from GRADE_SPEF (default: the extraction above).
 GRADE_SPEF ?= $(clock_dir)/mvr.spef
 GRADE_OUT ?= $(checks_dir)/grade
 .PHONY: timing-grade

@@ -82,10 +82,12 @@ proc unit_of {pin} {
   return $first
 }
 
-# worst path to each failing endpoint
+# worst path to each failing endpoint, or to each endpoint under GRADE_SLACK_MAX (ps) with the bins
+# GRADE_BINS (ps, each counting the endpoints below it) for a histogram of a layout that passes
+set slack_max [expr {[info exists ::env(GRADE_SLACK_MAX)] ? $::env(GRADE_SLACK_MAX) : 0}]
+set bins [expr {[info exists ::env(GRADE_BINS)] ? $::env(GRADE_BINS) : {0 -25 -50 -100}}]
 set ends [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 \
-  -slack_max 0 -sort_by_slack]
-set bins {0 -25 -50 -100}
+  -slack_max [expr {$slack_max * 1e-12}] -sort_by_slack]
 array set count {}
 array set worst {}
 array set worst_pin {}
@@ -98,7 +100,7 @@ set worst_end [dict create]
 foreach path $ends {
   set name [get_full_name [$path pin]]
   set slack [expr {[$path slack] * 1e12}]
-  if {$slack < 0 && (![dict exists $worst_end $name] || $slack < [lindex [dict get $worst_end $name] 1])} {
+  if {$slack < $slack_max && (![dict exists $worst_end $name] || $slack < [lindex [dict get $worst_end $name] 1])} {
     dict set worst_end $name [list $path $slack]
   }
 }
@@ -125,8 +127,9 @@ foreach path $ends {
 close $table
 
 set summary [open $out/histogram_$corner.txt w]
-puts $summary [format "%-18s %8s %8s %8s %8s %10s" unit "<0" "<-25" "<-50" "<-100" "worst ps"]
-set total [dict create 0 0 -25 0 -50 0 -100 0]
+puts $summary [format "%-18s[string repeat { %8s} [llength $bins]] %10s" unit {*}[lmap bin $bins {string cat < $bin}] "worst ps"]
+set total [dict create]
+foreach bin $bins { dict set total $bin 0 }
 foreach unit [lsort $units] {
   set row [format "%-18s" $unit]
   foreach bin $bins {
