@@ -82,12 +82,13 @@ proc unit_of {pin} {
   return $first
 }
 
-# worst path to each failing endpoint, or to each endpoint under GRADE_SLACK_MAX (ps) with the bins
-# GRADE_BINS (ps, each counting the endpoints below it) for a histogram of a layout that passes
+# worst path to each failing endpoint, or to each endpoint under GRADE_SLACK_MAX (ps, the libraries'
+# time unit) with the bins GRADE_BINS (ps, each counting the endpoints below it) for a histogram of a
+# layout that passes
 set slack_max [expr {[info exists ::env(GRADE_SLACK_MAX)] ? $::env(GRADE_SLACK_MAX) : 0}]
 set bins [expr {[info exists ::env(GRADE_BINS)] ? $::env(GRADE_BINS) : {0 -25 -50 -100}}]
 set ends [find_timing_paths -path_delay $kind -group_path_count 1000000 -endpoint_path_count 1 \
-  -slack_max [expr {$slack_max * 1e-12}] -sort_by_slack]
+  -slack_max $slack_max -sort_by_slack]
 array set count {}
 array set worst {}
 array set worst_pin {}
