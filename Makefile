@@ -31,8 +31,7 @@ ci-parts: lock check-period ci-function ci-function-mvr_c64 ci-flow ci-early ci-
   check-sram-halves
 
 # the derivatives' flows through global placement, their checks and their early sign-offs, each in its
-# own folder; mvr_c64's own RTL also gets the specification's checks of the sources, started early
-# because they take longest
+# own folder; mvr_c64's own RTL also gets sign-off's design, bench and coverage checks, started early
 # The level's check folders and inputs are exported for the checks, so a make of another level must
 # not inherit them: two levels' SLVT checks once wrote into one log.
 other_level = env -u CHECKS_DEF -u CHECKS_SYNTH_NETLIST -u CHECKS_DIR -u VIEWS_DIR -u LEVEL_SETTINGS -u CHECKS_DESIGN \
@@ -54,10 +53,14 @@ check-period:
 lock:
 	$(SIGNOFF) lock
 
-# Each level's source checks take five cores, so two of them and the flows share the machine.
-CI_CORES ?= 5
+# mvr_c64's RTL differs from mvr's in the bank wrapper alone, which the split-bank simulation covers, so
+# CI runs its design, bench and coverage checks and leaves its mutants to its sign-off: with both levels'
+# mutants CI took 24 minutes beside a sign-off run.
+ci_checks_mvr := lock,design,bench,mutants,coverage
+ci_checks_mvr_c64 := lock,design,bench,coverage
+CI_CHECKS ?= $(if $(filter mvr_c64,$(LEVEL)),$(ci_checks_mvr_c64),$(ci_checks_mvr))
 ci-function:
-	$(SIGNOFF) run $(CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci$(level_suffix)
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff-ci$(level_suffix)
 
 ci-early: flow-early
 
