@@ -8,7 +8,9 @@ vector fields from the frame-store DMA, and sends refined vectors to the
 encoder side. Firmware programs it over APB. The port and register behaviour
 is specified in the Novaculite-MVR interface, and the reasons behind the
 figures below are in the Novaculite-MVR design plan. The derivative
-``mvr_c`` is the same macro in a smaller outline (see Derivative mvr_c).
+``mvr_c`` is the same macro in a smaller outline (see Derivative mvr_c), and
+``mvr_c64`` is that macro with each luma bank in two 256x64 SRAMs (see
+Derivative mvr_c64).
 
 Placement
 ---------
@@ -197,6 +199,100 @@ pin by pin against the final layout (``check-abstract``). The views check
 found the models within 1.8 ps less and 0.4 ps more slack than flat timing,
 after offsets of 16.4 ps (``clk``) and 8.6 ps (``pclk``) at SS. The record
 of the derivative is ``runs/release_mvr_c_1_0.rst``.
+
+Derivative mvr_c64
+------------------
+
+``mvr_c64`` 1.0 is ``mvr_c`` 1.0 for a chip whose memory set offers the
+256-word window macro only 64 bits wide: each of the eight luma banks is two
+``fakeram_256x64`` macros (16.72 x 42 um) at one address, ``u_low`` with bits
+63 to 0 of the word and ``u_high`` with bits 127 to 64, so the block holds 18
+SRAMs where ``mvr_c`` holds ten. Its function, RTL above the bank wrapper,
+latency, ports, clocks, interface budgets, outline (251.10 x 125.55 um) and
+pins are ``mvr_c`` 1.0's: sign-off's ``frozen`` check holds the pins and the
+outline against ``mvr_c`` 1.0's, and ``make checks`` fails unless the PIN
+sections of its LEF, the signal pins and the M8 and M9 supply mesh, are
+``mvr_c`` 1.0's byte for byte (``check-abstract``). Everything in the section
+above holds for it unless stated here. It is the same top module ``mvr``, so
+a library holds one level's views only: release 1.5's, ``mvr_c``'s or
+``mvr_c64``'s.
+
+What differs is inside. The halves of each bank stand stacked in the slot of
+``mvr_c``'s bank, 1.08 um apart. The LEF's obstructions cover the whole die on
+M1 to M7, so the whole LEF came out byte for byte ``mvr_c`` 1.0's (SHA-256
+``ee4432cb...``), and the chip keeps its abstract. The placement, tree,
+scan chains, spares and routing are new, and so are the netlist, timing
+models, parasitics and the chain and spare lists. The chains are stitched
+anew, 16 chains over the same 18,035 flops, so ``mvr_c``'s scan patterns
+don't apply. The chip replaces each kit abstract with its own compiled
+256x64 memory, 16 of them where ``mvr_c`` takes eight 256x128 memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - mvr_c64 1.0 (H13)
+     - mvr_c 1.0 (C3)
+   * - Setup slack, ``func`` at SS, 800 ps
+     - +12.7 ps
+     - +32.6 ps
+   * - Hold slack at FF
+     - +7.8 ps
+     - +6.3 ps
+   * - Setup slack, ``shift`` at SS
+     - +137.7 ps
+     - +140.1 ps
+   * - Mean ``clk`` arrival at SS / TT / FF
+     - 311.4 / 235.4 / 192.3 ps
+     - 305.5 / 228.1 / 184.7 ps
+   * - Insertion and skew with the macros, SS
+     - 336 ps and 38 ps
+     - 330 ps and 39 ps
+   * - Insertion and skew with the macros, FF
+     - 209 ps and 28 ps
+     - 199 ps and 23 ps
+   * - SRAM clock leads at SS
+     - 0.2 to 17.4 ps (luma), 19.0 and 19.7 ps (field)
+     - 15.1 to 20.4 ps (luma), 16.6 and 18.7 ps (field)
+   * - Worst clock-pin slew at SS
+     - 64.7 ps
+     - 56.1 ps
+   * - Static IR drop, VDD / VSS
+     - 2.23% (VDD), 2.27% (VSS)
+     - 2.08% / 1.96%
+   * - Standard cells' power on the workload (``cell_power_mw``)
+     - 24.61 mW
+     - 22.90 mW
+   * - SRAMs: the kit model's clock-pin energy
+     - 63.98 mW (18 macros)
+     - 36.44 mW (10 macros)
+   * - SRAMs: the specification's estimate, not scaled
+     - 58.40 mW (16 x 3.4, 2 x 2.0)
+     - 52.00 mW (8 x 6.0, 2 x 2.0)
+   * - Sign-off's total power at 1.25 GHz, TT
+     - 147.00 mW
+     - 111.35 mW
+   * - SLVT share
+     - 4.1% (2,460 cells)
+     - 5.4% (3,020 cells)
+
+The SRAM power rests on the kit's abstracts. The kit's 256x64 model charges
+its clock pin with the same energy as its 256x128 model, so each half draws
+about a whole bank's clock energy and the model part nearly doubles, which
+a compiled memory of half the width would not.
+The estimate follows the specification's two figures, 6 mW for a 32 Kb
+macro and 2 mW for an 8 Kb one, on a line through them: 3.4 mW for 16 Kb.
+Neither enters ``cell_power_mw``. On the workload each half takes exactly
+its bank's accesses, 4.00 reads and 2.18 writes a block.
+
+The bumps and supply straps are ``mvr_c``'s (54 points each rail in
+``signoff/mvr_c64.toml``), and no strap was strengthened. Each SRAM has its
+own clock buffer, standing at its tap of the tree and driving the wire to
+the SRAM's clock pin, and the tree's root buffer stands at the ``clk`` pin.
+``make signoff LEVEL=mvr_c64`` builds the views into ``build/mvr_c64/views``,
+the same set of files as ``mvr_c``'s. The record of the derivative is
+``runs/release_mvr_c64_1_0.rst``.
 
 Ports and edges
 ---------------
@@ -658,7 +754,10 @@ R23, and release 1.0 (commit 1ba5869) by R17. Releases 1.0 to 1.3 run the
 core clock at 1.125 GHz, and 1.4 and 1.5 at 1.25 GHz. The derivative
 ``mvr_c`` 1.0 (commit 5bd04d0) is signed off by the release run C4, whose
 layout equals that of the ``--record`` run C3; its figures are in the
-section Derivative mvr_c. The README holds the targets
+section Derivative mvr_c. The derivative ``mvr_c64`` 1.0 (commit 810fdbf) is
+signed off by the release run H14, whose layout equals that of the
+``--record`` runs H13 and H15; its figures are in the section Derivative
+mvr_c64. The README holds the targets
 table; ``runs/`` holds the record of each run.
 
 .. list-table::

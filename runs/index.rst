@@ -603,6 +603,204 @@ Each run has its record beside this page.
      - 11,046
      - 56,185
      - ``lock`` on the release commit; ``release_mvr_c_1_0.rst``
+   * - HA
+     - 2871aed (trial)
+     - ``mvr_c64`` arrangement A (stacked halves, row at three fifths), global route after placement
+     - +0.6 (routes)
+     - 0
+     -
+     - 1
+     -
+     -
+     -
+     - ``mvr_c64_floorplan.rst``
+   * - HB
+     - 2871aed (trial)
+     - arrangement B (two rows of halves), global route after placement
+     - +10.5 (routes)
+     - 0
+     -
+     - 3
+     -
+     -
+     -
+     - ``mvr_c64_floorplan.rst``
+   * - HC
+     - d391ac7
+     - arrangement C (stacked, row centred, halves 1.08 um apart), global route after placement
+     - -8.9 (routes)
+     - -16.3
+     -
+     - 0
+     -
+     -
+     -
+     - ``mvr_c64_floorplan.rst``
+   * - H1
+     - 2871aed (C without the gap)
+     - first routed layout of C; sign-off ``power`` and ``ir``
+     - +29.8 (ECO, own extraction)
+     - 0
+     - +8.6 (ECO)
+     -
+     - 8
+     -
+     -
+     - ``mvr_c64_floorplan.rst``
+   * - H2
+     - d391ac7
+     - routed layout of C; sign-off ``slack``, ``electrical``, ``clocks``
+     - +20.9 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1
+     - 0
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``
+   * - H3
+     - d391ac7
+     - ECO round on sign-off's parasitics of the unrepaired layout
+     - +19.6 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     -
+     -
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``
+   * - H4
+     - d391ac7 (trial)
+     - hold margin 7 ps at the tree stage and in the ECO round
+     - +6.6 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     -
+     -
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``
+   * - H5
+     - d391ac7 (trial)
+     - cut resistances in the ECO round's extraction
+     - as H2 (same DEF)
+     - 0
+     - as H2
+     -
+     -
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``
+   * - H7
+     - 7429902
+     - ECO round's hold margin 7 ps; project's clock checks
+     - +19.4 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     -
+     - 0
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``; tree 401 ps
+   * - H8
+     - 7429902 (trial)
+     - three SRAM buffers to a tap
+     - +7.6 (ECO)
+     - 0
+     - +6.2 (ECO)
+     -
+     - 0
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``
+   * - H9
+     - 7429902 (trial)
+     - SRAM buffers reach 60 um
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``; tree 358 ps
+   * - H10
+     - 7429902 (trial)
+     - far SRAM buffers at their taps
+     - +22.8 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     -
+     - 0
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``; tree 354 ps
+   * - H11
+     - 7429902 (trial)
+     - every SRAM buffer at its tap
+     - +36.4 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     -
+     - 0
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``; tree 354 ps
+   * - H6
+     - 7429902 (trial)
+     - H11 with the row at three fifths (A)
+     - +28.8 (ECO)
+     - 0
+     - +7.3 (ECO)
+     -
+     -
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``; SRAM at 368 ps
+   * - H12
+     - 3150b83
+     - root buffer at the clk pin; project's clock checks
+     - +12.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 1
+     - 0
+     -
+     -
+     - ``release_mvr_c64_1_0.rst``; tree 336 ps
+   * - H13
+     - 3150b83
+     - ``mvr_c64`` whole sign-off with ``--record`` in the main build; proof and own checks by hand
+     - +12.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 1
+     - 0
+     - 11,348
+     - 59,883
+     - ``release_mvr_c64_1_0.rst``; ``frozen`` stopped on its reference
+   * - H14
+     - 810fdbf
+     - ``mvr_c64`` release run in a clean clone, proof, own checks
+     - +12.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 1
+     - 0
+     - 11,348
+     - 59,883
+     - ``release_mvr_c64_1_0.rst``; DEF H13's, LEF ``mvr_c`` 1.0's
+   * - H15
+     - 810fdbf
+     - ``mvr_c64`` whole sign-off with ``--record`` beside the locked files, proof, own checks
+     - +12.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 1
+     - 0
+     - 11,348
+     - 59,883
+     - ``lock`` on the release commit; ``release_mvr_c64_1_0.rst``
 
 RTL freeze
 ----------
