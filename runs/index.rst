@@ -801,6 +801,28 @@ Each run has its record beside this page.
      - 11,348
      - 59,883
      - ``lock`` on the release commit; ``release_mvr_c64_1_0.rst``
+   * - R47
+     - 810fdbf
+     - ``mvr`` whole sign-off beside the locked files, proof, own checks
+     - +32.7 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0
+     - 11,106
+     - 56,913
+     - ``release_mvr_c64_1_0.rst``; DEF byte for byte R43's
+   * - C6
+     - 810fdbf
+     - ``mvr_c`` whole sign-off beside the locked files, proof, own checks
+     - +32.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0
+     - 11,046
+     - 56,185
+     - ``release_mvr_c64_1_0.rst``; DEF byte for byte C3's
 
 RTL freeze
 ----------

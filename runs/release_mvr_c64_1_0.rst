@@ -249,6 +249,31 @@ abstract's byte-for-byte comparison among them. The final DEF is H13's
 (``8a93635f...``). The run took 46 minutes (2,739 s), beside CI and the end
 of H14.
 
+R47 and C6: the other levels on the release commit
+---------------------------------------------------
+
+The shared scripts changed for ``mvr_c64`` (the level's macros, the SRAM
+derate's pattern, the arrangement, the SRAM clock taps, the root buffer and
+the ECO round's margin, each with ``mvr``'s behaviour as default), so
+``mvr``'s and ``mvr_c``'s layouts must not move. Commit 810fdbf in two work
+trees beside the locked files ran ``make signoff`` (R47) and ``make signoff
+LEVEL=mvr_c`` (C6) from empty build folders:
+
+.. code-block:: text
+
+   R47  SIGNOFF PASS mvr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+        PASS  lock 3 of 3, frozen 4 of 4, goals 5 of 5, record 17 of 17 (R43's rows)
+        flow-equivalence-final: PASS, 2189 compare points proved in 18 s
+        PASS abstract: mvr.lef is release 1.3's (SHA-256 7cd52cd5...)
+   C6   SIGNOFF PASS mvr_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+        PASS  lock 3 of 3, frozen 1 of 1, goals 6 of 6, record 18 of 18 (C3's rows)
+
+R47's final DEF is R43's byte for byte (``d51f24aa...``) and its LEF 1.3's;
+every own check passed, and the run took 39 minutes (2,357 s). C6's final
+DEF is C3's byte for byte (``3169c640...``) and its LEF C3's (``ee4432cb...``);
+the proof (2,189 compare points) and every own check passed, and the run
+took 35 minutes (2,113 s).
+
 
 
 Figures against mvr_c
