@@ -279,7 +279,10 @@ be written while it is committed, so they agree.
 Each packet carries its column in ``pix_tuser``, and the fill compares it with
 the column that it expects next. A malformed packet is dropped up to its
 ``pix_tlast``, and a packet for a later column is loaded with the skipped
-columns marked missing. A lost packet therefore costs only its own column.
+columns marked missing. The skipped columns count as passed from the cycle in
+which the fill decides on the packet. The packet may then wait for a slot that
+only the blocks needing those columns can free, by leaving. A lost packet
+therefore costs only its own column.
 For example, if the packet of column 100 is lost, the fill loads column 101
 when it comes, column 100 stays missing, and the blocks of columns 96 to 104,
 which need it, leave unrefined with STATUS.ORDER_ERR set, 72 blocks at most.
@@ -290,20 +293,45 @@ were in flight. The interface specification gives the outcome of every case
 column would not do, because one lost packet, or a core reset in mid-picture,
 would make every later packet unexpected and hang the block for good.
 
-Column tags and descriptors carry a two-bit picture number, which the fill
+Column tags and descriptors carry a five-bit picture number, which the fill
 and the intake each count from zero after a core reset. Without it a column is
 named by stripe and column alone, and the first blocks of a picture are
 mistaken for late ones. While the fill is still loading the last columns of
 picture p, the head of picture p + 1 asks for column (0, 0), which lies behind
 the fill by index, and the block would leave unrefined. With the number, the
-intake sees that its picture is ahead of the fill and waits. Two bits are
-enough because the columns in play belong to at most three pictures: those of
-the blocks still reading, the head's, and the fill's, which is at most one
-picture ahead of the head. A slot that no later picture has used can still
-hold a tag from three pictures back, which would read as the next picture's
-tag, so the fill clears such tags whenever it starts a picture. Small
-pictures leave such slots behind: a picture of 4 x 8 blocks has four columns
-and uses slots 0 to 3 only.
+intake sees that its picture is ahead of the fill and waits.
+
+Two picture numbers are compared through their difference, read as a signed
+five-bit number, so a comparison is exact while the two lie within 15
+pictures. We keep every compared pair within nine:
+
+- The register sets tie the fill to the intake. The fill can open picture
+  p + 2 only after the intake has taken the set of p + 1, and the intake can
+  take the set of p only after the fill has taken that of p - 1. The fill is
+  thus at most one picture ahead of the intake and at most two behind it.
+  Either can lead, since the intake passes a picture whose blocks lie outside
+  it without waiting for its columns, and the fill loads a picture that has no
+  descriptors.
+- A slot that no later picture has used keeps its tag. Small pictures and
+  skipped columns leave such slots behind (a picture of 4 x 8 blocks uses four
+  slots), so a tag can be any number of pictures old. The fill clears the tags
+  seven pictures behind each picture that it opens, and the valid tags span the
+  fill's picture and the six before it. No descriptor needs a cleared column,
+  because the intake is at most one picture behind the fill. No block still
+  reads it either: to commit the set of that seventh picture the intake must
+  first pass five more pictures, one block every 8 cycles, which outlasts a
+  block's 40 cycles in its reading slot.
+- The release point is the head, or the blocks still reading, which lie in the
+  intake's picture or the few before it. After a head passes through it is the
+  last admitted block, which whole pictures of passed blocks can leave any
+  number of pictures back. The intake keeps that point at most eight pictures
+  behind its own, by moving it to column 0 of the picture eight back. Since the
+  fill is at most two pictures behind the intake, no valid tag lies before that
+  column, and the move releases nothing.
+
+A slot then lies between nine pictures before the release point and eight
+after it, and the intake's picture between one before the fill's and two
+after it.
 
 A hop whose displaced block leaves the window is clamped to the window's edge
 block and flagged. A search sample outside the window takes the nearest sample
@@ -404,8 +432,8 @@ slot is the column slot. A luma word is one 4x4 tile, sample (i, j) in bits
 Intake and fill
 ~~~~~~~~~~~~~~~
 
-The fill owns the ring tags. Each slot holds {valid, complete, picture[1:0],
-index[13:0]}, where the picture is a two-bit sequence number of the fill and
+The fill owns the ring tags. Each slot holds {valid, complete, picture[4:0],
+index[13:0]}, where the picture is a five-bit sequence number of the fill and
 the index is f + stripe x W + column, f being the picture's first slot.
 
 .. list-table::
@@ -415,7 +443,7 @@ the index is f + stripe x W + column, f being the picture's first slot.
    * - Signal
      - Direction
      - Meaning
-   * - ``query_pic[1:0]``, ``query_first[13:0]``, ``query_last[13:0]``
+   * - ``query_pic[4:0]``, ``query_first[13:0]``, ``query_last[13:0]``
      - intake to fill
      - Picture and index range of the head descriptor's needed columns
    * - ``query_resident``
@@ -424,7 +452,7 @@ the index is f + stripe x W + column, f being the picture's first slot.
    * - ``query_gone``
      - fill to intake
      - Some column of the range can no longer arrive, one cycle after the query
-   * - ``release_pic[1:0]``, ``release_index[13:0]``
+   * - ``release_pic[4:0]``, ``release_index[13:0]``
      - intake to fill
      - The release point. A slot whose column j lies at least five columns
        before it (or in an earlier picture) may be overwritten
@@ -835,7 +863,10 @@ path and of the port register's clock tree, which we count at the full
 
 Every input but ``vec_tready`` is taken into a flop next to its pin, and every
 output comes from one, so that port timing does not depend on where the logic
-behind the port is placed. ``vec_tready`` drives the load enable of the output
+behind the port is placed. ``desc_tready``, ``pix_tready`` and ``vec_tvalid``
+also pass one gate with the core reset. Their flops are reset synchronously,
+and the gate makes them low from the moment that the reset is asserted, so no
+transfer is taken at the first edge in reset. ``vec_tready`` drives the load enable of the output
 register directly, because a registered ready would repeat or drop a beat. That
 register sits at the east pins, and its 336 ps cover the fan-out to about 130
 enables.

@@ -165,12 +165,12 @@ module mvr (
 
   // descriptor intake
   logic [2:0]  phase;
-  logic [1:0]  query_pic;
+  logic [PIC_BITS-1:0] query_pic;
   logic [13:0] query_first;
   logic [13:0] query_last;
   logic        query_resident;
   logic        query_gone;
-  logic [1:0]  release_pic;
+  logic [PIC_BITS-1:0] release_pic;
   logic [13:0] release_index;
   logic        credit_return;
   logic        block_valid;

@@ -29,12 +29,12 @@ module mvr_desc_in
   output logic             pos_err,
 
   // fill
-  output logic [1:0]       query_pic,
+  output logic [PIC_BITS-1:0] query_pic,
   output logic [13:0]      query_first,
   output logic [13:0]      query_last,
   input  logic             query_resident,
   input  logic             query_gone,
-  output logic [1:0]       release_pic,
+  output logic [PIC_BITS-1:0] release_pic,
   output logic [13:0]      release_index,
 
   // vector output
@@ -124,12 +124,18 @@ module mvr_desc_in
   end
 
   // Ready is registered, so it must leave room for the descriptor that the
-  // pin register may still pass on.
+  // pin register may still pass on. The core reset is asserted
+  // asynchronously and masks the pin, since the flop clears only at the next
+  // edge and a descriptor would otherwise be taken there.
+  logic ready;
+
+  assign desc_tready = ready & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      desc_tready <= enable & ((count_next + {2'd0, transfer}) < 3'(DESC_DEPTH));
+      ready <= enable & ((count_next + {2'd0, transfer}) < 3'(DESC_DEPTH));
     end
   end
 
@@ -175,7 +181,7 @@ module mvr_desc_in
   // picture and register set
   logic       pic_open;
   logic       current_set;
-  logic [1:0] pic_number;
+  logic [PIC_BITS-1:0] pic_number;
   logic       take_set;
   logic [8:0] width;
   logic [8:0] height;
@@ -187,7 +193,7 @@ module mvr_desc_in
     if (!rst_n) begin
       pic_open <= 1'b0;
       current_set <= 1'b0;
-      pic_number <= 2'd0;
+      pic_number <= '0;
       intake_taken <= 2'd0;
     end else if (take_set) begin
       pic_open <= 1'b1;
@@ -195,7 +201,7 @@ module mvr_desc_in
       intake_taken <= intake_taken + 2'd1;
     end else if (leave & head_last) begin
       pic_open <= 1'b0;
-      pic_number <= pic_number + 2'd1;
+      pic_number <= pic_number + 1'b1;
     end
   end
 
@@ -419,14 +425,16 @@ module mvr_desc_in
   // place, so with an empty queue the point is that block. Until the first
   // head the point stays at column 0 of picture 0.
   typedef struct packed {
-    logic        valid;
-    logic [1:0]  pic;
-    logic [13:0] index;
+    logic                valid;
+    logic [PIC_BITS-1:0] pic;
+    logic [13:0]         index;
   } point_t;
 
+  // Candidates lie within eight pictures of each other, so the signed
+  // distance of their picture numbers orders them.
   function automatic point_t earlier(point_t first, point_t second);
-    logic       first_wins;
-    logic [1:0] distance;
+    logic                first_wins;
+    logic [PIC_BITS-1:0] distance;
     distance = second.pic - first.pic;
     if (!second.valid) begin
       first_wins = 1'b1;
@@ -435,20 +443,38 @@ module mvr_desc_in
     end else if (first.pic == second.pic) begin
       first_wins = first.index < second.index;
     end else begin
-      first_wins = (distance == 2'd1) | (distance == 2'd2);
+      first_wins = !distance[PIC_BITS-1];
     end
     return first_wins ? first : second;
   endfunction
 
   point_t head_point;
   point_t admitted_point;
+  point_t admitted_kept;
   point_t reading [READING_SLOTS];
+
+  // Pictures of passed blocks can leave the last admitted block any number of
+  // pictures behind. It is kept at most eight pictures behind the intake's by
+  // moving it to column 0 of the picture eight behind. The fill is at most
+  // two pictures behind the intake and its tags span seven pictures, so no
+  // valid tag lies before that point and the move releases nothing.
+  localparam logic [PIC_BITS-1:0] POINT_LAG = 8;
+
+  always_comb begin
+    admitted_kept = admitted_point;
+    if (leave & head_last & (pic_number - admitted_point.pic == POINT_LAG)) begin
+      admitted_kept.pic = admitted_point.pic + 1'b1;
+      admitted_kept.index = 14'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admitted_point <= '0;
     end else if (admit) begin
       admitted_point <= head_point;
+    end else begin
+      admitted_point <= admitted_kept;
     end
   end
 
@@ -456,7 +482,7 @@ module mvr_desc_in
     if (!rst_n) begin
       head_point <= '0;
     end else if (pass) begin
-      head_point <= admitted_point;
+      head_point <= admitted_kept;
     end else if (head_valid & !pic_open) begin
       head_point <= '{valid: 1'b1, pic: pic_number, index: 14'd0};
     end else if (window_valid & !derived_valid & head_in_picture) begin
@@ -478,6 +504,9 @@ module mvr_desc_in
     end
   end
 
+  candidate_span: assert property (@(posedge clk) disable iff (!rst_n)
+    admitted_point.valid |-> pic_number - admitted_point.pic <= POINT_LAG);
+
   // earliest candidate, in two stages
   point_t pair [3];
   point_t earliest;
@@ -489,7 +518,7 @@ module mvr_desc_in
       for (int slot = 0; slot < 3; slot++) begin
         pair[slot] <= '0;
       end
-      release_pic <= 2'd0;
+      release_pic <= '0;
       release_index <= 14'd0;
     end else begin
       pair[0] <= earlier(head_point, reading[0]);

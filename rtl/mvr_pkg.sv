@@ -11,6 +11,10 @@ package mvr_pkg;
   // admitted blocks that may still read tiles, one slot each
   localparam int READING_SLOTS = 5;
 
+  // Picture numbers of the column ring and the release point. Every pair that
+  // is compared lies within nine pictures, so five bits order them exactly.
+  localparam int PIC_BITS = 5;
+
   // block record, admission to vector output
   typedef struct packed {
     logic signed [15:0] mv0_x;

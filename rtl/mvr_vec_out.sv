@@ -69,6 +69,7 @@ module mvr_vec_out
   logic [2:0]         read_pointer;
   logic [3:0]         count;
   logic               load;
+  logic               valid;
   logic               pop;
 
   for (genvar slot = 0; slot < OUTPUT_DEPTH; slot++) begin : g_queue
@@ -89,7 +90,7 @@ module mvr_vec_out
     assign queue[slot] = entry;
   end
 
-  assign load = vec_tready | !vec_tvalid;
+  assign load = vec_tready | !valid;
   assign pop = load & (count != 4'd0);
 
   always_ff @(posedge clk) begin
@@ -107,11 +108,15 @@ module mvr_vec_out
   end
 
   // pin register
+  // The core reset is asserted asynchronously and masks the valid pin, since
+  // the flop clears only at the next edge and a word would be sent there.
+  assign vec_tvalid = valid & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      vec_tvalid <= 1'b0;
+      valid <= 1'b0;
     end else if (load) begin
-      vec_tvalid <= count != 4'd0;
+      valid <= count != 4'd0;
     end
   end
 

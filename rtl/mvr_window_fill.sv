@@ -6,7 +6,9 @@
 // The pins reach flops only, the ready flop through its last gate, and the
 // FIFO counts a beat from its sampled handshake in the next cycle. Column
 // indices, and so slots, run on from the previous picture's last column.
-module mvr_window_fill (
+module mvr_window_fill
+  import mvr_pkg::*;
+(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                phase_odd,
@@ -41,14 +43,14 @@ module mvr_window_fill (
   input  logic                field_busy,
 
   // residency of the head descriptor's columns
-  input  logic [1:0]          query_pic,
+  input  logic [PIC_BITS-1:0] query_pic,
   input  logic [13:0]         query_first,
   input  logic [13:0]         query_last,
   output logic                query_resident,
   output logic                query_gone,
 
   // release point
-  input  logic [1:0]          release_pic,
+  input  logic [PIC_BITS-1:0] release_pic,
   input  logic [13:0]         release_index
 );
 
@@ -99,7 +101,8 @@ module mvr_window_fill (
   logic              head_last;
 
   // current picture and the size from its register set
-  logic [1:0]        fill_pic;
+  logic [PIC_BITS-1:0] fill_pic;
+  logic [PIC_BITS-1:0] opening_pic;
   logic [8:0]        width;
   logic [8:0]        height;
   logic              set_avail;
@@ -122,13 +125,14 @@ module mvr_window_fill (
   logic              later;
   logic [3:0]        slot;
   logic [5:0]        beat_index;
-  logic [1:0]        slot_age;
+  logic [PIC_BITS-1:0] slot_age;
   logic              slot_free;
 
   // column ring tags, whose low index bits are the slot number
+  localparam logic [PIC_BITS-1:0] TAG_PICTURES = 7;
   logic [15:0]       tag_valid;
   logic [15:0]       tag_complete;
-  logic [15:0][1:0]  tag_pic;
+  logic [15:0][PIC_BITS-1:0] tag_pic;
   logic [15:0][9:0]  tag_high;
 
   // completion waiting for the field writes
@@ -140,7 +144,7 @@ module mvr_window_fill (
   logic [9:0]        first_high;
   logic [9:0]        next_high;
   logic [14:0]       behind;
-  logic [1:0]        pic_lead;
+  logic [PIC_BITS-1:0] pic_lead;
   logic [15:0][3:0]  offset;
   logic [15:0]       in_range;
   logic [15:0]       ready_column;
@@ -166,8 +170,10 @@ module mvr_window_fill (
 
   // FIFO
   // The register holds the inverse of pix_tready, so that the flop's
-  // inverting output drives the pin directly.
-  assign pix_tready = !holding;
+  // inverting output drives the pin directly. The core reset, which is
+  // asserted asynchronously, masks it too, because holding is reset only at
+  // the next edge and a beat would otherwise be taken at that edge.
+  assign pix_tready = !holding && rst_n;
 
   // The pointer and count flops hold their values before the last cycle's
   // beat, which is added back from the sampled handshake. pix_tvalid thus
@@ -250,7 +256,10 @@ module mvr_window_fill (
   end
 
   // register set
-  assign fill_taken = fill_pic + 2'd1;
+  // The fill's picture number counts the sets taken, so its low bits are the
+  // count that the registers compare with the commits.
+  assign opening_pic = fill_pic + 1'b1;
+  assign fill_taken = opening_pic[1:0];
   assign set_avail = commit_count != fill_taken;
 
   assign pkt_stripe = pkt_user[14:9];
@@ -368,7 +377,7 @@ module mvr_window_fill (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= OPEN;
-      fill_pic <= 2'd3;
+      fill_pic <= '1;
       resync <= 1'b1;
       expected <= '1;
       pend_valid <= 1'b0;
@@ -379,10 +388,14 @@ module mvr_window_fill (
       pkt_drop <= drop_outside || drop_malformed;
       col_skip <= skip_columns;
       if (take_set) begin
-        fill_pic <= fill_taken;
+        fill_pic <= opening_pic;
         expected <= {10'd0, first_slot};
       end
-      if (claim) begin
+
+      // The packet's column becomes the expected one as soon as it is
+      // decided, so the columns it skips count as passed while it waits for
+      // its slot. Blocks that need them then leave, which frees that slot.
+      if (state == DECIDE && state_next == CLAIM) begin
         resync <= 1'b0;
         expected <= pkt_index;
       end
@@ -460,21 +473,25 @@ module mvr_window_fill (
   end
 
   // A slot may take the packet once its column lies five columns or more
-  // behind the release point, or in an earlier picture.
+  // behind the release point, or in an earlier picture. The age is a signed
+  // picture distance.
   assign slot_age = release_pic - tag_pic[slot];
 
   always_ff @(posedge clk) begin
-    slot_free <= !tag_valid[slot] || slot_age == 2'd1 || slot_age == 2'd2 || (slot_age == 2'd0 && {tag_high[slot], slot} + 14'd5 <= release_index);
+    slot_free <= !tag_valid[slot] || (slot_age != '0 && !slot_age[PIC_BITS-1])
+                 || (slot_age == '0 && {tag_high[slot], slot} + 14'd5 <= release_index);
   end
 
-  // Tags three pictures back are cleared when a picture opens, because the
-  // two-bit picture number would make them look like the next picture's.
-  // Blocks of the two pictures before the new one may still read their tiles.
+  // Tags seven pictures behind the opening one are cleared, so that the valid
+  // tags span the fill's picture and the six before it. No descriptor needs
+  // them any more, because the fill is at most one picture ahead of the
+  // intake. A block that read them has left its reading slot too, because
+  // the intake must pass five more pictures before that set is committed.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       if (!rst_n) begin
         tag_valid[i] <= 1'b0;
-      end else if (take_set && fill_pic - tag_pic[i] == 2'd2) begin
+      end else if (take_set && opening_pic - tag_pic[i] == TAG_PICTURES) begin
         tag_valid[i] <= 1'b0;
       end else if (claim && slot == 4'(i)) begin
         tag_valid[i] <= 1'b1;
@@ -523,15 +540,21 @@ module mvr_window_fill (
       in_range[i] = offset[i] <= span;
       pending[i] = pend_valid && pend_slot == 4'(i);
       ready_column[i] = tag_valid[i] && tag_complete[i] && tag_pic[i] == query_pic && tag_high[i] == (4'(i) < query_first[3:0] ? next_high : first_high);
-      if (pic_lead == 2'd0) begin
+      if (pic_lead == '0) begin
         passed[i] = !behind[14] && (behind[13:4] != 10'd0 || offset[i] < behind[3:0]);
       end else begin
-        passed[i] = pic_lead != 2'd3;
+        passed[i] = !pic_lead[PIC_BITS-1];
       end
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) query_last - query_first < 14'd16);
+
+  // valid tags within the picture span that the numbering orders
+  for (genvar i = 0; i < 16; i++) begin : g_tag_span
+    tag_span: assert property (@(posedge clk) disable iff (!rst_n)
+      tag_valid[i] |-> fill_pic - tag_pic[i] < TAG_PICTURES);
+  end
 
   // registered column terms against their definition
   column_offset_read: assert property (@(posedge clk) disable iff (!rst_n)
