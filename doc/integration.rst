@@ -430,13 +430,14 @@ interleaved (``pix_tdest`` 0 and 1, 16 of each), then one beat of field 0
 interface specification gives the sample and field layout of each beat. Rows
 and columns outside the picture may hold any value.
 
-On average the stream is busy in 53% of the core cycles, and 71% in the
-48-row last stripe of a 2160p picture. For eighteen 2160p60 channels, the
-load of the 1.25 GHz grade, that is 38.4 GB/s. The macro accepts up to seven columns beyond those that the next
-block needs, and holds ``pix_tready`` low past that, so the DMA can run about
-450 core cycles ahead to cover its fetch latency. A malformed packet is dropped and
-costs its own column only. The macro then resynchronizes on the next
-well-formed packet, and the blocks that needed the lost column leave
+On average the stream is busy in 53% of the core cycles, and 71% in the 48-row
+last stripe of a 2160p picture. For eighteen 2160p60 channels, the load of the
+1.25 GHz grade, that is 38.4 GB/s. The macro accepts up to seven columns
+beyond those that the next block needs, and holds ``pix_tready`` low past
+that. A pause of the window stream of up to 355 core cycles (284 ns at 800 ps)
+costs no block slot in a stripe of eight block rows. A malformed packet is
+dropped and costs its own column only. The macro then resynchronizes on the
+next well-formed packet, and the blocks that needed the lost column leave
 unrefined.
 
 The vector sink receives one refined vector for each accepted descriptor, in
@@ -453,8 +454,8 @@ late register commit. A picture whose stalls add up to more falls behind by
 the difference.
 
 A picture change costs no block slot from release 1.2 on, whatever the pictures'
-column counts, as long as the next picture's register set is committed
-before the old picture's last block (DR24 in the review table). In 1.0 and
+column counts, provided that the next picture's set is committed before the
+fill takes the old picture's last packet (DR24 in the review table). In 1.0 and
 1.1 the first block of a picture whose predecessor's column count was not a
 multiple of 16 waited, 264 cycles for 720 x 128 pictures.
 
@@ -520,7 +521,8 @@ synchronizers. Each domain can be reset alone.
    * - Core out of reset
      - Up to 4 ``clk`` cycles after ``rst_n`` rises
    * - APB accesses after ``rst_n`` rises
-     - May complete with PSLVERR and no effect for up to 3 ``pclk`` cycles
+     - An access that starts within the time that the interface specification
+       gives (section Resets) may complete with PSLVERR and no effect
    * - APB accesses after ``presetn`` rises
      - The first access completes normally
    * - Streams during a core reset

@@ -194,8 +194,9 @@ Descriptor
      - Ignored
 
 Descriptors of a picture must arrive in stripe-column order: stripe by stripe,
-and within a stripe column by column, top to bottom. ``desc_tlast`` must be
-set on the picture's last descriptor and on no other. A missing or extra
+and within a stripe column by column, top to bottom. A picture's descriptors
+may leave out blocks, and those that are sent keep this order. ``desc_tlast``
+must be set on the picture's last descriptor and on no other. A missing or extra
 ``desc_tlast`` puts the intake's picture count out of step with the fill's,
 so later blocks are flagged or searched in the wrong picture until the next
 core reset. A descriptor outside the order is handled as
@@ -378,7 +379,9 @@ decides:
    * - Packet's column against the expected one
      - What the fill does
    * - The first packet after a core reset
-     - Takes it as the expected column, whatever it is
+     - Takes it as the expected column, whatever it is, unless it lies
+       outside the picture. Such a packet is dropped as in the last row, and
+       the next packet is then the first
    * - Equal
      - Loads it
    * - Later in the same picture
@@ -391,9 +394,14 @@ decides:
    * - Outside the picture (s >= S or c >= W)
      - Drops it and sets STATUS.PKT_DROP
 
+The last row is judged first, against the size of the open picture. An
+earlier packet is judged again against the next picture's size once that
+picture opens.
+
 A packet that turns out not to be well formed is dropped up to and including
 its next beat with ``pix_tlast``, its column is missing, STATUS.PKT_DROP is set,
-and the fill keeps expecting that same column. A missing column is never read.
+and the fill next expects the dropped packet's own column (in the new picture,
+for an earlier packet). A missing column is never read.
 A column is complete once every beat of its packet has been written, so blocks
 that need it can be admitted.
 
@@ -405,14 +413,14 @@ Descriptors against the window
 ------------------------------
 
 The intake queues descriptors and looks at the head one. Its needed columns
-are the window's block columns in its stripe, in its picture. ``desc_tready`` is
-low while CTRL.ENABLE is 0 or the queue is full. The head
-descriptor is admitted when every needed column is complete in the ring, the
-enable bit is set, a register set is in use for its picture, and the output
-queue has room. It passes through unrefined, with STATUS.ORDER_ERR set, when
-some needed column can no longer arrive: the fill has moved past it and the
-ring does not hold it complete (it was missing, or was released and
-overwritten). Otherwise it waits.
+are the window's block columns in its stripe, in its picture. While
+CTRL.ENABLE is 0 the intake is held (see `Registers`_). Otherwise
+``desc_tready`` is low while the queue is full, and the head descriptor is
+admitted when every needed column is complete in the ring, a register set is
+in use for its picture, and the output queue has room. It passes through
+unrefined, with STATUS.ORDER_ERR set, when some needed column can no longer
+arrive: the fill has moved past it and the ring does not hold it complete (it
+was missing, or was released and overwritten). Otherwise it waits.
 
 A descriptor whose ``block_x`` is not below WIDTH, or whose ``block_y`` is
 not below HEIGHT, passes through unrefined with STATUS.POS_ERR set. It never
@@ -437,9 +445,10 @@ Block (bx, by) of stripe s reads columns up to index k = s W + bx + 4. A
 column with index j is released when the head descriptor (or, with an empty
 queue, the most recently admitted block) lies at index j + 5 or later in
 stripe-column order, or in a later picture, and no admitted block still
-reading tiles lies before that. The fill can thus run up to seven columns
-ahead of the last column that the intake needs, and a pause in either stream
-releases nothing that a waiting block still needs.
+reading tiles lies before that. A head outside the picture does not move the
+release point. The fill can thus run up to seven columns ahead of the last
+column that the intake needs, and a pause in either stream releases nothing
+that a waiting block still needs.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -447,9 +456,9 @@ Throughput and latency
 The intake admits at most one block every 8 core cycles. With both streams
 keeping up, a block leaves every 8 cycles. This holds across a picture change
 too, whatever the pictures' column counts, provided that the next picture's
-register set has been committed by then. Latency from admission to output is
-fixed, so blocks leave in order. A hop takes two cycles from accumulator to
-accumulator, which is within the limit of five.
+set is committed before the fill takes the old picture's last packet. Latency
+from admission to output is fixed, so blocks leave in order. A hop takes two
+cycles from accumulator to accumulator, which is within the limit of five.
 
 Registers
 ---------
@@ -468,13 +477,15 @@ writes. An access to an unlisted address completes with PSLVERR and no effect.
    * - 0x000
      - CTRL
      - RW
-     - [0] ENABLE, reset 0. [1] COMMIT: write 1 to commit the write set; reads 1
+     - [0] ENABLE, reset 0. While it is 0, no descriptor is taken, admitted
+       or passed through. [1] COMMIT: write 1 to commit the write set; reads 1
        while no set is free for writing
    * - 0x004
      - STATUS
      - W1C
      - [0] ORDER_ERR, [1] PKT_DROP, [2] COL_SKIP, [3] POS_ERR; sticky,
-       reset 0
+       reset 0. The cycle in which a bit is set is free. PKT_DROP of a
+       malformed packet is set once the packet's slot has been released
    * - 0x008
      - PIC_SIZE
      - RW, set

@@ -235,9 +235,9 @@ and both fields. A column j is released, and its slot can take a new column,
 when the head descriptor in the intake lies at index j + 5 or later (or in a
 later picture) and no admitted block that is still reading tiles lies before
 that. The head needs at most nine columns, and the other seven slots are
-look-ahead for the window stream. Seven columns are 56 blocks, or 448 cycles,
-which covers the DMA's fetch latency and short gaps in the stream without
-stopping the search.
+look-ahead for the window stream. Seven columns are 56 blocks, or 448 cycles
+of search, which lets the window stream pause without stopping the search
+(section Derived sizes and margins gives how long).
 
 The release must count the queued head and not only the admitted blocks.
 Suppose the output queue runs out of credits with blocks 4 to 7 of column 20
@@ -286,8 +286,8 @@ therefore costs only its own column.
 For example, if the packet of column 100 is lost, the fill loads column 101
 when it comes, column 100 stays missing, and the blocks of columns 96 to 104,
 which need it, leave unrefined with STATUS.ORDER_ERR set, 72 blocks at most.
-After a core reset the fill takes the first packet as the expected column,
-whatever it is, so a reset in mid-picture also costs only the columns that
+After a core reset the fill takes the first packet inside the picture as the
+expected column, so a reset in mid-picture also costs only the columns that
 were in flight. The interface specification gives the outcome of every case
 (section Window stream rules). Dropping every packet that is not the expected
 column would not do, because one lost packet, or a core reset in mid-picture,
@@ -784,8 +784,11 @@ Derived sizes and margins
      - 38.4 GB/s
      - 16,320 columns x 34 beats x 64 bytes x 1,080 pictures
    * - Ring look-ahead
-     - 7 columns, 448 cycles (358 ns)
+     - 7 columns, 448 cycles of search
      - 16 slots less the 9 columns a block reads
+   * - Window stream pause that costs no block slot
+     - 355 cycles (284 ns), in a stripe of eight block rows
+     - 448 cycles less a column's load (about 40 cycles) and its field writes
    * - Hop
      - 2 of 5 cycles
      - Chain unit timing
@@ -812,8 +815,11 @@ absorb:
 - a window column that arrives later than the ring's look-ahead, so that the
   head waits for it to be complete.
 
-The look-ahead is fixed in cycles, so at 800 ps its 448 cycles cover 358 ns
-of the DMA's fetch latency and gaps, against 398 ns in releases 1.0 to 1.3.
+The look-ahead is fixed in cycles. When the window stream resumes after a
+pause, the fill still needs about 40 cycles to load a column, and then its
+field writes, before the head can be admitted. A pause of up to 355 cycles
+(284 ns at 800 ps) therefore costs no block slot at any phase in a stripe of
+eight block rows.
 A register set that is committed late stops the intake as well, and takes
 from the same budget.
 
