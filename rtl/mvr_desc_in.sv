@@ -60,11 +60,12 @@ module mvr_desc_in
   end
 
   // pin register
+  logic                  ready;
   logic                  transfer;
   logic                  in_valid;
   logic [ENTRY_BITS-1:0] in_entry;
 
-  assign transfer = desc_tvalid & desc_tready;
+  assign transfer = desc_tvalid & ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,9 +127,8 @@ module mvr_desc_in
   // Ready is registered, so it must leave room for the descriptor that the
   // pin register may still pass on. The core reset is asserted
   // asynchronously and masks the pin, since the flop clears only at the next
-  // edge and a descriptor would otherwise be taken there.
-  logic ready;
-
+  // edge and a descriptor would otherwise be taken there. The pin register
+  // keeps the unmasked ready, since it is reset anyway.
   assign desc_tready = ready & rst_n;
 
   always_ff @(posedge clk) begin

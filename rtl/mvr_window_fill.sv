@@ -73,6 +73,7 @@ module mvr_window_fill
   logic [1:0][1:0]   beat_dest;
   logic [1:0][14:0]  beat_user;
   logic [1:0]        beat_last;
+  logic              ready;
   logic              sampled_valid;
   logic              sampled_ready;
   logic              taken;
@@ -169,11 +170,13 @@ module mvr_window_fill
   logic              write_phase;
 
   // FIFO
-  // The register holds the inverse of pix_tready, so that the flop's
-  // inverting output drives the pin directly. The core reset, which is
-  // asserted asynchronously, masks it too, because holding is reset only at
-  // the next edge and a beat would otherwise be taken at that edge.
-  assign pix_tready = !holding && rst_n;
+  // The register holds the inverse of the ready, so that the flop's inverting
+  // output drives it directly. The core reset, which is asserted
+  // asynchronously, also masks the pin, because holding is reset only at the
+  // next edge and a beat would otherwise be taken at that edge. The FIFO
+  // keeps the unmasked ready, since its state is reset anyway.
+  assign ready = !holding;
+  assign pix_tready = ready && rst_n;
 
   // The pointer and count flops hold their values before the last cycle's
   // beat, which is added back from the sampled handshake. pix_tvalid thus
@@ -187,11 +190,11 @@ module mvr_window_fill
   assign head_user = beat_user[read_ptr];
   assign head_last = beat_last[read_ptr];
 
-  // The entry under the write pointer is free whenever pix_tready is high, so
-  // it loads on pix_tready alone and the pins see no enable logic.
+  // The entry under the write pointer is free whenever the ready is high, so
+  // it loads on the ready alone and the pins see no enable logic.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (pix_tready && write_ptr == 1'(e)) begin
+      if (ready && write_ptr == 1'(e)) begin
         beat_data[e] <= pix_tdata;
         beat_dest[e] <= pix_tdest;
         beat_user[e] <= pix_tuser;
@@ -213,7 +216,7 @@ module mvr_window_fill
       read_ptr <= 1'b0;
       count_base <= 2'd0;
     end else begin
-      sampled_ready <= pix_tready;
+      sampled_ready <= ready;
       write_base <= write_ptr;
       if (pop) begin
         read_ptr <= !read_ptr;
