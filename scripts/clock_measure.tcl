@@ -49,10 +49,8 @@ if {$parasitics eq "placement"} {
   read_spef $parasitics
 }
 
-# The targets bound the tree itself, so the on-chip variation derate stays out of these figures.
-unset_timing_derate
-
 # insertion delay and skew over the registers and the SRAM clock pins
+# The targets hold with 5% OCV, so the arrivals are the late ones under the constraints' derates.
 set clock $::env(CLOCK_NAME)
 set sinks [all_registers -rise_clock $clock -clock_pins]
 foreach inst [$block getInsts] {
