@@ -64,11 +64,11 @@
       "+test=workload +period_ns=0.800",
       "+test=late_stream +period_ns=0.800",
       "+test=backpressure +period_ns=0.800",
-      "+test=core_reset +period_ns=0.800",
+      "+test=core_reset,reset_phase +period_ns=0.800",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +period_ns=0.800",
       "+test=zscan +period_ns=0.800",
-      "+test=packet_faults,pos_err +period_ns=0.800",
-      "+test=edges,column_release +period_ns=0.800",
+      "+test=packet_faults,pos_err,lost_packets +period_ns=0.800",
+      "+test=edges,column_release,ring_pictures +period_ns=0.800",
       "+test=pictures,factor_reads +period_ns=0.800",
       "+test=random +seed=1 +period_ns=0.800",
       "+test=random +seed=2 +period_ns=0.800"
