@@ -31,18 +31,18 @@ mvr_c,synth_cells,45061
 mvr_c,timed_endpoints,75416
 mvr_c,wire_length_um,664058
 mvr_c64,bench_cycles_per_block,8
-mvr_c64,cell_area_um2,11347.7
-mvr_c64,cell_power_mw,24.6142
+mvr_c64,cell_area_um2,11488.5
+mvr_c64,cell_power_mw,24.7442
 mvr_c64,core_area_um2,30450.2
 mvr_c64,die_area_um2,31525.6
 mvr_c64,die_width_less_twice_height_um,0
 mvr_c64,excepted_endpoints,16864
 mvr_c64,exceptions,8
-mvr_c64,hold_slack_ns,0.007817
+mvr_c64,hold_slack_ns,0.006859
 mvr_c64,max_delays_ns,0.8
 mvr_c64,period_ns,0.8
-mvr_c64,power_mw,146.997
-mvr_c64,setup_slack_ns,0.012729
-mvr_c64,synth_cells,44982
-mvr_c64,timed_endpoints,75576
-mvr_c64,wire_length_um,683267
+mvr_c64,power_mw,147.167
+mvr_c64,setup_slack_ns,0.031406
+mvr_c64,synth_cells,45387
+mvr_c64,timed_endpoints,75924
+mvr_c64,wire_length_um,706871
