@@ -73,10 +73,10 @@ export SPARE_UNITS = u_sad u_fwd_aligner u_bwd_aligner u_fill u_chain
 export SPARE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 # clock tree
-# A tree of BUFx12 to BUFx24 with M5 wire values stays inside the 350 ps insertion target, and the
-# larger buffers let the builder even out the branches behind the 1,455 clock gates. The slew aim is
-# the sign-off limit at typical, met here at the slow corner. The builder may spend 30 ps of skew,
-# which leaves the rest of the 80 ps target to routing and the SRAMs' early clock.
+# The builder takes BUFx12 to BUFx24 with M5 wire values, and the larger buffers let it even out the
+# branches behind the clock gates. The slew aim is the sign-off limit at typical, met here at the slow
+# corner. The builder may spend 30 ps of skew, which leaves the rest of the 80 ps target to routing and
+# the SRAMs' early clock.
 # Trunk nets route on M6 and M7 and get a buffer every 65 um at most. Left alone on M5, a 130 um
 # branch of the trunk reached 87 ps at the slow corner, over the 70 ps clock-path limit of the
 # constraints. Spans of 50 um on M5 met the limit but took the insertion delay to 364 ps. A micron of
@@ -88,6 +88,17 @@ export SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CTS_ARGS = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" -root_buf BUFx24_ASAP7_75t_L \
   -distance_between_buffers 65 $(call pnr_cts_limits,60,30)
+# The builder's tree is 9 to 11 cells deep, at about 30 ps a cell at the slow corner, and it puts a
+# BUFx24 behind each clock gate and BUFx12 on light nets, both slower than BUFx16f at those loads.
+# Round by round, the buffers on the way to the registers within 5 ps of the latest then take BUFx16f
+# (cts_finish.tcl), until those paths hold no other. A window of 10 ps changed two to five times as
+# many buffers for the same latest register.
+export CLOCK_FAST_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRIM_WINDOW = 5
+# The builder may leave its root buffer well inside the core, and the port's driver then takes the long
+# wire: 31 um up from the pin, the root's output came at 56.6 ps at SS, against 35.1 ps beside the pin.
+# The root now stands at the pin (cts_finish.tcl).
+export CLOCK_ROOT_AT_PIN = 1
 # Each SRAM is clocked through a BUFx12 of its own, 55 ps (slow corner) ahead of the flops that drive
 # it, which pays about 30 ps of its hold time at the fast corner (cts_finish.tcl). A BUFx4 left 83 ps
 # of slew at the SRAM's 25 fF clock pin.

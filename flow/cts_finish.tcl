@@ -26,6 +26,65 @@ if {[info exists ::env(CLOCK_ROOT_AT_PIN)] && $::env(CLOCK_ROOT_AT_PIN)} {
   estimate_parasitics -placement
 }
 
+# Latest branches
+# The builder sizes its buffers by load: every gated branch starts with its -root_buf (BUFx24) and light
+# nets get BUFx12. Over the 10 to 40 fF of a tree net at the slow corner, BUFx16f is 1 to 4 ps faster
+# than BUFx24 and 6 to 9 ps faster than BUFx12. Round by round, the buffers on the way to the registers
+# within CLOCK_TRIM_WINDOW ps of the latest take CLOCK_FAST_BUFFER, until those paths hold no other.
+# The builder's own tree stays: given other buffer lists or root buffers, it built new trees whose
+# latest register came up to 16 ps earlier or 40 ps later, differently in each level.
+set fast_buffer [[ord::get_db] findMaster $::env(CLOCK_FAST_BUFFER)]
+set registers [all_registers -rise_clock clk -clock_pins]
+set resized 0
+while {1} {
+  set arrivals {}
+  set latest -1e30
+  foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $pin $arrival
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set leaves {}
+  foreach {pin arrival} $arrivals {
+    if {$arrival > $latest - $::env(CLOCK_TRIM_WINDOW)} {
+      dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set count 0
+  foreach leaf [dict keys $leaves] {
+    set net [$block findNet $leaf]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clkbuf_* [$inst getName]] && $master ne [$fast_buffer getName]} {
+        $inst swapMaster $fast_buffer
+        incr count
+      }
+      set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  if {!$count} {
+    break
+  }
+  incr resized $count
+  estimate_parasitics -placement
+}
+utl::info FLW 937 [format "Clock tree: %d buffers on the latest branches took %s, the latest register at %.1f ps." \
+  $resized [$fast_buffer getName] $latest]
+
 # Whether a net carries the plain clock of a port, through buffers only; a gated branch never serves.
 proc plain_clock {net port} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -81,9 +140,22 @@ set buffer_delay 20.0
 # own sinks keep their arrival.
 set share [expr {[info exists ::env(MACRO_CLOCK_TAP_SHARE)] ? $::env(MACRO_CLOCK_TAP_SHARE) : 2}]
 set reach [expr {[info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 40}]
-set pin_side [expr {[info exists ::env(MACRO_CLOCK_PIN_SIDE)] ? $::env(MACRO_CLOCK_PIN_SIDE) : 40}]
+set ::pin_side [expr {[info exists ::env(MACRO_CLOCK_PIN_SIDE)] ? $::env(MACRO_CLOCK_PIN_SIDE) : 40}]
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+# The buffer stands just off the pin edge, where the legalizer finds it a site, or beside a far tap.
+proc place_sram_buffer {buffer sram distance tap_x tap_y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$distance > $::pin_side} {
+    $buffer setLocation [expr {$tap_x + round(1.0 * $dbu)}] $tap_y
+  } else {
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+    set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+    $buffer setLocation [expr {$pin_x + $side * round(1.0 * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
+  }
+  $buffer setPlacementStatus PLACED
+}
 set used {}
+set buffers {}
 set index 0
 foreach {name net_name} $::sram_clocks {
   set inst [$block findInst $name]
@@ -102,10 +174,15 @@ foreach {name net_name} $::sram_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
+  set near {}
   foreach tap $taps {
     lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {([dict exists $used $net] && [dict get $used $net] >= $share) || $distance > $reach} {
+    if {$distance > $reach} {
+      continue
+    }
+    lappend near [list $net $arrival $distance $x $y]
+    if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= $share} {
       continue
     }
     set cost [expr {abs($arrival + $buffer_delay - ($earliest - $lead))}]
@@ -117,26 +194,58 @@ foreach {name net_name} $::sram_clocks {
     utl::error FLW 931 "Clock tree: no tap of clk within $reach um of $name."
   }
   lassign $best cost tap_net arrival distance tap_x tap_y
-  dict incr used $tap_net
+  dict incr used [$tap_net getName]
 
-  # The buffer stands just off the pin edge, where the legalizer finds it a site.
   set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
-  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  if {$distance > $pin_side} {
-    $buffer setLocation [expr {$tap_x + round(1.0 * $dbu)}] $tap_y
-  } else {
-    $buffer setLocation [expr {$pin_x + $side * round(1.0 * $dbu)}] [expr {$pin_y - round(0.5 * $dbu)}]
-  }
-  $buffer setPlacementStatus PLACED
+  place_sram_buffer $buffer $inst $distance $tap_x $tap_y
   set clock_net [odb::dbNet_create $block "clknet_sram_$index"]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
+  lappend buffers $buffer $inst $arrival [lsort -real -index 1 $near]
   incr index
   utl::info FLW 932 [format "Clock tree: %s behind %s on %s, tap at %.1f ps, %.1f um away, earliest driving flop at %.1f ps." \
     $name [$buffer getName] [$tap_net getName] $arrival $distance $earliest]
 }
+
+# SRAMs against the skew target
+# The 80 ps skew target counts the SRAM clock pins with the registers. A level whose SRAM buffers stand
+# at their taps may hold every SRAM to at most MACRO_CLOCK_SPAN ps before the latest register: such an
+# SRAM moves to the next later free tap within reach until it keeps the span, but never to one that
+# would make it later than the latest register.
+if {[info exists ::env(MACRO_CLOCK_SPAN)]} {
+  estimate_parasitics -placement
+  set latest -1e30
+  foreach pin $registers {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  foreach {buffer inst tap_arrival near} $buffers {
+    set sram_pin [sta::db_to_sta_pin [$inst findITerm clk]]
+    set input [$buffer findITerm A]
+    foreach tap $near {
+      set sram_arrival [get_property $sram_pin arrival_max_rise]
+      if {$sram_arrival >= $latest - $::env(MACRO_CLOCK_SPAN)} {
+        break
+      }
+      lassign $tap net arrival distance x y
+      if {$arrival <= $tap_arrival || $arrival + $sram_arrival - $tap_arrival > $latest
+          || ([dict exists $used [$net getName]] && [dict get $used [$net getName]] >= $share)} {
+        continue
+      }
+      dict incr used [[$input getNet] getName] -1
+      $input disconnect
+      $input connect $net
+      dict incr used [$net getName]
+      place_sram_buffer $buffer $inst $distance $x $y
+      set tap_arrival $arrival
+      estimate_parasitics -placement
+      utl::info FLW 938 [format "Clock tree: %s moved to %s, tap at %.1f ps, for the skew target." [$inst getName] \
+        [$net getName] $arrival]
+    }
+  }
+}
+
 # Spare flops
 # Each goes onto the nearest leaf of the plain clk that already clocks flops, where one more clock pin
 # changes the leaf's delay by well under a picosecond. As sinks of the tree builder, the 64 spare flops

@@ -18,3 +18,15 @@ export MACRO_ROW_SOUTH_SHARE = 0.6
 
 # placement
 export PLACE_DENSITY = 0.68
+
+# clock tree
+# With a tap serving two SRAM buffers, the two first banks found only a tap 46 ps after their aim, and
+# their buffers stood at the pins 35 and 23 um away, so the stubs made that tap's flops late as well:
+# both SRAMs came at 360 ps at SS, and the flops on the tap at 355 ps. As in mvr_c64, a tap may serve
+# three SRAM buffers within 60 um, and every SRAM buffer stands at its tap and drives the wire itself.
+# The SRAMs then came up to 64 ps before the latest register, for 82 ps of skew, so none may come more
+# than 55 ps before it.
+export MACRO_CLOCK_TAP_SHARE = 3
+export MACRO_CLOCK_REACH = 60
+export MACRO_CLOCK_PIN_SIDE = 0
+export MACRO_CLOCK_SPAN = 55

@@ -28,10 +28,10 @@ export MACRO_STACK_GAP = 1.08
 export MACRO_CLOCK_TAP_SHARE = 3
 export MACRO_CLOCK_REACH = 60
 export MACRO_CLOCK_PIN_SIDE = 0
-# The tree builder put its root buffer 49 um up a channel, where mvr_c's stood 27 um above the clk
-# pin, and the port's driver took 24.9 ps over that wire against 15.3 ps; the tree's mean arrival was
-# 25 ps later than C3's and its latest register 354 ps (run H11). The root now stands at the pin.
-export CLOCK_ROOT_AT_PIN = 1
+# This level meets the insertion target with the builder's buffers, and with faster branches its field
+# macros came 78 ps before the latest register, so the latest branches keep them.
+export CLOCK_TRIM_WINDOW = 0
+unexport MACRO_CLOCK_SPAN
 
 # ECO round
 # The round repairs hold to 7 ps over our own extraction, where the tree stage keeps 5 ps. At 5 ps it
