@@ -1,19 +1,19 @@
 name,figure,value
 mvr,bench_cycles_per_block,8
-mvr,cell_area_um2,11105.9
-mvr,cell_power_mw,22.6474
+mvr,cell_area_um2,11097.6
+mvr,cell_power_mw,22.1813
 mvr,core_area_um2,38370
 mvr,die_area_um2,39576.1
 mvr,excepted_endpoints,16864
 mvr,exceptions,8
-mvr,hold_slack_ns,0.00524
+mvr,hold_slack_ns,0.004128
 mvr,max_delays_ns,0.8
 mvr,period_ns,0.8
-mvr,power_mw,111.081
-mvr,setup_slack_ns,0.032716
-mvr,synth_cells,45061
-mvr,timed_endpoints,75416
-mvr,wire_length_um,636707
+mvr,power_mw,110.577
+mvr,setup_slack_ns,0.025051
+mvr,synth_cells,45632
+mvr,timed_endpoints,75764
+mvr,wire_length_um,646169
 mvr_c,bench_cycles_per_block,8
 mvr_c,cell_area_um2,11045.9
 mvr_c,cell_power_mw,22.9026
