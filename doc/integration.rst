@@ -15,7 +15,28 @@ Derivative mvr_c64).
 Placement
 ---------
 
-Release 1.5 is release 1.4 with the standard cells' power on the workload cut
+Release 1.6, ``mvr_c`` 1.1 and ``mvr_c64`` 1.1 mend three faults at the ports
+of the RTL that all three levels share, and each level is implemented anew
+with a faster clock tree. The faults were:
+
+- The window fill could stop for good, or overwrite columns that a later
+  picture's blocks still needed, once the intake and the fill were a picture
+  or more apart on the column ring (a picture whose blocks all pass through,
+  a picture cut after a few columns). Those blocks now wait or are refined
+  as the interface specifies (section Column release).
+- A packet after skipped columns could stop the fill while it waited for its
+  slot, because the skipped columns did not yet count as gone.
+- At the first ``clk`` edge with ``rst_n`` low, ``desc_tready``,
+  ``pix_tready`` and ``vec_tvalid`` still held their values, so a transfer
+  could be taken in reset. All three now fall as ``rst_n`` falls.
+
+Each level keeps its outline, ports, pins, pin order and pin shapes, and its
+LEF abstract is byte for byte that of its previous release (``make checks``,
+``check-abstract``). The netlist, timing models, parasitics, scan chain list
+and spare list are new, and so are the scan chains, so earlier scan patterns
+no longer apply. Latency in cycles is unchanged.
+
+Release 1.5 was release 1.4 with the standard cells' power on the workload cut
 from 27.8 to 22.65 mW: the same function, RTL, period (800 ps), size, ports,
 pins, pin order and pin shapes, implemented anew with synthesis weighted for
 power, so that the registers of one enable share one clock gate. Sign-off's
@@ -138,6 +159,9 @@ and 90 um, and VSS at x = 29.16 + 43.2k um with rows about 30, 70 and 110 um,
 54 points each in ``signoff/mvr_c.toml``. The M9 straps stop at y = 117.88 um
 (VDD) and 115.28 um (VSS), so the top VSS pads feed them below that.
 
+The figures below are those of ``mvr_c`` 1.0 against release 1.5; ``mvr_c``
+1.1's are in the README's targets table.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
@@ -157,10 +181,10 @@ and 90 um, and VSS at x = 29.16 + 43.2k um with rows about 30, 70 and 110 um,
    * - Mean ``clk`` arrival at SS / TT / FF
      - 305.5 / 228.1 / 184.7 ps
      - 321 / 245 / 202 ps
-   * - Insertion and skew with the macros, SS
+   * - Insertion and skew with the macros, SS, without OCV
      - 330 ps and 39 ps
      - 340 ps and 55 ps
-   * - Insertion and skew with the macros, FF
+   * - Insertion and skew with the macros, FF, without OCV
      - 199 ps and 23 ps
      - 215 ps and 35 ps
    * - SRAM clock leads at SS
@@ -227,6 +251,9 @@ anew, 16 chains over the same 18,035 flops, so ``mvr_c``'s scan patterns
 don't apply. The chip replaces each kit abstract with its own compiled
 256x64 memory, 16 of them where ``mvr_c`` takes eight 256x128 memories.
 
+The figures below are those of ``mvr_c64`` 1.0 against ``mvr_c`` 1.0;
+``mvr_c64`` 1.1's are in the README's targets table.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
@@ -246,10 +273,10 @@ don't apply. The chip replaces each kit abstract with its own compiled
    * - Mean ``clk`` arrival at SS / TT / FF
      - 311.4 / 235.4 / 192.3 ps
      - 305.5 / 228.1 / 184.7 ps
-   * - Insertion and skew with the macros, SS
+   * - Insertion and skew with the macros, SS, without OCV
      - 336 ps and 38 ps
      - 330 ps and 39 ps
-   * - Insertion and skew with the macros, FF
+   * - Insertion and skew with the macros, FF, without OCV
      - 209 ps and 28 ps
      - 199 ps and 23 ps
    * - SRAM clock leads at SS
@@ -373,42 +400,43 @@ matched arrival. The timing model states the macro's own insertion delay.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R43, release 1.5)
+   * - Figure (R49, release 1.6)
      - SS
      - TT
      - FF
    * - Mean ``clk`` arrival at the registers (sign-off)
-     - 321 ps
-     - 245 ps
-     - 202 ps
-   * - Latest ``clk`` arrival over registers and SRAM clock pins
-     - 340 ps
+     - 300 ps
+     - 228 ps
+     - 187 ps
+   * - Latest ``clk`` arrival over registers and SRAM clock pins, with the
+       5% OCV
+     - 341 ps
      -
      - 215 ps
    * - Skew over registers and SRAM clock pins
-     - 55 ps
+     - 68 ps
      -
-     - 35 ps
+     - 45 ps
    * - Port registers against the mean arrival, worst (sign-off)
-     - 8.3 ps
+     - 9.8 ps
      -
      -
    * - Mean ``pclk`` arrival at the registers (sign-off)
-     - 154 ps
-     - 118 ps
-     - 98 ps
+     - 199 ps
+     - 152 ps
+     - 126 ps
 
-Each SRAM's clock pin is clocked ahead of the registers' mean, the luma
-macros by 18 to 22 ps and the field macros by 41 ps at SS in R43, which is
-most of the skew. For the eight luma macros the lead pays part of their
-inputs' hold time; for the two field macros it serves the chain unit's loop,
-the read in one cycle and the add into the accumulator in the next
-(``runs/release_1_5.rst`` lists each macro). From release 1.5 most registers
-sit behind clock gates of the macro's own (342, ICGx1) with a tree behind
-each; the trees are balanced against the ungated registers, so the chip sees
-only the macro's insertion. The worst clock-pin transition is 57.4 ps at SS
-against the constraints' 70 ps clock-path limit, and 41.8 ps at the register
-pins at TT against sign-off's 60 ps.
+Each SRAM's clock pin has a buffer of its own on a tap of the tree, chosen
+to clock it ahead of the flops that drive it. In R49 the luma macros come
+from 53 ps before the registers' mean to 5 ps after it, and the field macros
+16 ps before it, at SS with the 5% OCV. For the luma macros the lead pays
+part of their inputs' hold time; for the two field macros it serves the
+chain unit's loop, the read in one cycle and the add into the accumulator in
+the next. Most registers sit behind clock gates of the macro's own (ICGx1)
+with a tree behind each; the trees are balanced against the ungated
+registers, so the chip sees only the macro's insertion. The worst clock-pin
+transition is 65.5 ps at SS against the constraints' 70 ps clock-path limit,
+and 44.1 ps at the register pins at TT against sign-off's 60 ps.
 
 Streams
 -------
@@ -618,15 +646,16 @@ each rail on a 43.2 x 40 um staggered pitch with the two rails offset:
 Each bump feeds its strap at three points across its 16 um pad (84 points for
 VDD and 54 for VSS, listed in the sign-off configuration). The chip must
 connect its grid to the macro's straps at those bumps or more densely. The
-static drop inside the macro is then at most 1.49% (10.4 mV, R43; 1.51% in 1.4,
-1.60% in 1.2 and 1.3), within the 3% that is
+static drop inside the macro is then at most 1.42% (9.9 mV, R49; 1.49% in
+1.5, 1.51% in 1.4, 1.60% in 1.2 and 1.3), within the 3% that is
 the macro's share of the chip's budget; the chip's own drop up to the bumps
 adds to it.
 
 The power on the workload run of the testbench (one block every 8 cycles,
-both clocks at speed, ``clk`` at 1.25 GHz) is 111.1 mW at TT (R43; 116.2 mW
-in 1.4, 110.6 mW at 1.125 GHz in 1.2 and 1.3). For the chip's own budget it
-splits as follows:
+both clocks at speed, ``clk`` at 1.25 GHz) is 110.6 mW at TT in release 1.6
+(R49), 22.18 mW of it the standard cells. In 1.5 it was 111.1 mW (R43;
+116.2 mW in 1.4, 110.6 mW at 1.125 GHz in 1.2 and 1.3), which split as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -728,10 +757,11 @@ the netlist together and holds them to one port list, with every pin on the
 edge that the interface gives it. It then times each model with the
 specification's budgets and compares each interface's worst boundary slack
 with flat timing of the netlist and SPEF, setup at SS and hold at FF. On the
-layout of release 1.5 (R43) the models show at most 0.6 ps less slack than
-flat timing (setup at SS) and 3.0 ps more (hold at FF, at the check's bound)
-once a common offset is taken out for each clock: 9.2 ps for ``clk`` and
-7.6 ps for ``pclk`` at SS; on release 1.4 (R38) 0.5 and 0.5 ps with offsets
+layout of release 1.6 (R49) the models show at most 0.5 ps less slack than
+flat timing (setup at SS) and 0.4 ps more (hold at FF) once a common offset
+is taken out for each clock: 7.6 ps for ``clk`` and 9.9 ps for ``pclk`` at
+SS; on release 1.5 (R43) 0.6 and 3.0 ps with offsets of 9.2 and 7.6 ps; on
+release 1.4 (R38) 0.5 and 0.5 ps with offsets
 of 18.5 and 7.6 ps at SS, -7.5 ps and -3.6 ps at FF, within the limit of 5% of the core period
 (40 ps). On release 1.2 (R28) the figures were 0.8 and 1.1 ps, with offsets
 of 9.0 and 7.8 ps at SS. That offset moves every input of its clock
@@ -747,9 +777,12 @@ views' README says how.
 Sign-off figures
 ----------------
 
-Release 1.5 (commit 1891a9e) is signed off by the release run R44 in a clean
-clone of its commit, whose layout equals that of the ``--record`` run R43 in
-the main build (``runs/release_1_5.rst``). Release 1.4 (commit 9d611d7) was signed off
+Release 1.6 (commit f094d1e) is signed off by the release run R49 in a clean
+clone of its commit, ``mvr_c`` 1.1 (commit 24cc703) by C8 and ``mvr_c64``
+1.1 (commit 57c2384) by H17 (``runs/repair_1_6.rst``); the README's targets
+tables hold their figures. Release 1.5 (commit 1891a9e) was signed off by
+the release run R44, whose layout equals that of the ``--record`` run R43
+(``runs/release_1_5.rst``). Release 1.4 (commit 9d611d7) was signed off
 by R39. Release 1.3 (commit cbbe1e2) was signed off
 by R35, release 1.2 (commit 7bfb104) by R30, release 1.1 (commit 45ff189) by
 R23, and release 1.0 (commit 1ba5869) by R17. Releases 1.0 to 1.3 run the
@@ -798,8 +831,8 @@ table; ``runs/`` holds the record of each run.
      - +226.7 ps
      - +180.9 ps
      - +192.4 ps
-   * - Clock insertion and skew at SS
-     - at most 350 ps and 80 ps
+   * - Clock insertion and skew at SS, measured without the OCV up to 1.5
+     - at most 350 ps and 80 ps, with 5% OCV
      - 334 ps and 49 ps
      - 334 ps and 49 ps
      - 316 ps and 59 ps
@@ -860,8 +893,8 @@ Known weaknesses
 
 - The SRAMs are the kit's fakeram abstracts with typical-only timing and
   estimated power. Every figure on a path through a macro is an estimate.
-- Setup at SS is met by +32.7 ps at 800 ps and hold at FF by +5.2 ps in
-  the worst case (R43), just over the flow's 5 ps margin.
+- Setup at SS is met by +25.1 ps at 800 ps and hold at FF by +4.1 ps in
+  the worst case (R49), under the flow's own 5 ps margin.
 - DRC ran on 87 of the die's 435 windows of 10 um in each sign-off run.
   ASAP7 has no LVS deck: metal and vias were traced to the cells' pins, and
   no device was extracted.
@@ -873,7 +906,8 @@ Known weaknesses
 - The timing models cover the functional mode only; shift is timed from the
   netlist and the shift SDC.
 - A spare clock gate has its clock pin tied and must be hung on a leaf net of
-  the tree by the ECO that uses it; the tree has 10 ps of its 350 ps
-  insertion left at SS (R43). All 589 spares of release 1.5 are free.
+  the tree by the ECO that uses it; the tree has 9 ps of its 350 ps
+  insertion left at SS with the 5% OCV (R49). All 608 spares of release 1.6
+  are free.
 - The fill beside SLVT cells is SLVT (two filler cells), since the filler
   placement gives a gap the implant of the cells beside it.

@@ -823,12 +823,79 @@ Each run has its record beside this page.
      - 11,046
      - 56,185
      - ``release_mvr_c64_1_0.rst``; DEF byte for byte C3's
+   * - H16
+     - 20d12d6 (RTL), main build
+     - ``mvr_c64`` ``--record`` of the figures' checks on the repaired RTL
+     - +31.4 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 11,488
+     - 60,692
+     - ``repair_1_6.rst``; 333 ps insertion with OCV
+   * - H17
+     - 57c2384
+     - ``mvr_c64`` 1.1 release run in a clean clone, proof, own checks
+     - +31.4 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 11,488
+     - 60,692
+     - ``repair_1_6.rst``; SIGNOFF PASS, 30 passed; DEF 06f2f19d...
+   * - R48
+     - d0c3eb5 (flow), work tree
+     - ``mvr`` ``--record`` of the figures' checks with the new clock tree
+     - +25.1 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 11,098
+     - 56,625
+     - ``repair_1_6.rst``; 341 ps insertion with OCV
+   * - R49
+     - f094d1e
+     - ``mvr`` 1.6 release run in a clean clone, proof, own checks
+     - +25.1 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 11,098
+     - 56,625
+     - ``repair_1_6.rst``; SIGNOFF PASS, 30 passed; DEF da9f267d...
+   * - C7
+     - d0c3eb5 (flow), work tree
+     - ``mvr_c`` ``--record`` of the figures' checks with the new clock tree
+     - +37.6 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 11,348
+     - 59,255
+     - ``repair_1_6.rst``; 354 ps insertion with OCV, 4 ps over
+   * - C8
+     - 24cc703
+     - ``mvr_c`` 1.1 release run in a clean clone, proof, own checks
+     - +37.6 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 11,348
+     - 59,255
+     - ``repair_1_6.rst``; SIGNOFF PASS, 30 passed; own clock-tree 354 ps
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 12b82cd, the last change to rtl/ (``vec_tlast``
-reset). The frozen outline is a die of 281.34 x 140.67 um (39,576 um2) with a
+The RTL was frozen at commit 12b82cd (``vec_tlast`` reset), and has since
+changed only for review findings and for the port faults that release 1.6
+mends (``repair_1_6.rst``). The frozen outline is a die of 281.34 x 140.67 um (39,576 um2) with a
 core of 277.02 x 138.51 um, twice as wide as tall, at 53.9% starting
 utilization (8,726 um2 of cells and 11,938 um2 of macros). From here an RTL
 change needs a reason from a report, a review finding or a failing test.
