@@ -181,6 +181,9 @@ Runs
        ``check-clock-tree`` (354 ps); 3,383 s; DEF ``49042623...`` (C7's
        layout), LEF ``ee4432cb...`` (``mvr_c`` 1.0's)
 
+``repair_1_6/`` holds the verdict lines of each release run's log (R49, C8
+and H17), with the proof and the project's checks.
+
 Before and after, at SS in ``func`` for setup and at FF for hold:
 
 .. list-table::
