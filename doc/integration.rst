@@ -563,8 +563,9 @@ synchronizers. Each domain can be reset alone.
 
 Both resets must be applied once after power-up, in either order or
 together, and until then every output is undefined. The minimum length comes
-from a core reset reaching the APB front end through two flops on ``pclk``. After a core reset no descriptor is taken until a set is
-committed and ENABLE is set, so firmware must run the start-up sequence again.
+from a core reset reaching the APB front end through two flops on ``pclk``.
+After a core reset ENABLE is 0 and no set is committed, so firmware must run
+the start-up sequence again.
 ``scan_mode`` holds both internal resets inactive during scan shift.
 
 Scan
@@ -778,12 +779,14 @@ Sign-off figures
 ----------------
 
 Release 1.6 (commit f094d1e) is signed off by the release run R49 in a clean
-clone of its commit, ``mvr_c`` 1.1 (commit 24cc703) by C8 and ``mvr_c64``
-1.1 (commit 57c2384) by H17 (``runs/repair_1_6.rst``); the README's targets
-tables hold their figures. Release 1.5 (commit 1891a9e) was signed off by
-the release run R44, whose layout equals that of the ``--record`` run R43
-(``runs/release_1_5.rst``). Release 1.4 (commit 9d611d7) was signed off
-by R39. Release 1.3 (commit cbbe1e2) was signed off
+clone of its commit, and ``mvr_c64`` 1.1 (commit 57c2384) by H17
+(``runs/repair_1_6.rst``). ``mvr_c`` 1.1 (commit 24cc703) is not signed off,
+because its clock insertion of 354 ps misses the 350 ps target
+(``signoff/pending``); its release run C8 passed every other check. The
+README's targets tables hold their figures. Release 1.5 (commit 1891a9e)
+was signed off by the release run R44, whose layout equals that of the
+``--record`` run R43 (``runs/release_1_5.rst``). Release 1.4 (commit
+9d611d7) was signed off by R39. Release 1.3 (commit cbbe1e2) was signed off
 by R35, release 1.2 (commit 7bfb104) by R30, release 1.1 (commit 45ff189) by
 R23, and release 1.0 (commit 1ba5869) by R17. Releases 1.0 to 1.3 run the
 core clock at 1.125 GHz, and 1.4 and 1.5 at 1.25 GHz. The derivative

@@ -445,10 +445,10 @@ Block (bx, by) of stripe s reads columns up to index k = s W + bx + 4. A
 column with index j is released when the head descriptor (or, with an empty
 queue, the most recently admitted block) lies at index j + 5 or later in
 stripe-column order, or in a later picture, and no admitted block still
-reading tiles lies before that. A head outside the picture does not move the
-release point. The fill can thus run up to seven columns ahead of the last
-column that the intake needs, and a pause in either stream releases nothing
-that a waiting block still needs.
+reading tiles lies before that. A head outside the picture releases no column
+of its own picture. The fill can thus run up to seven columns ahead of the
+last column that the intake needs, and a pause in either stream releases
+nothing that a waiting block still needs.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
