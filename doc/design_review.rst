@@ -96,8 +96,8 @@ that covers each case.
      - A core reset cleared the factor table, and the descriptors that
        followed were scaled to zero
      - Minor
-     - No descriptor is taken until a set is committed and ENABLE is set,
-       and a core reset clears ENABLE
+     - A core reset clears ENABLE and leaves no set committed, and no
+       descriptor is admitted until a set is committed
      - ``core_reset``
    * - DR11
      - Flops behind a closed clock gate missed the synchronous reset
